@@ -6,9 +6,16 @@ set_thread_count $thread_count
 read_db $result_dir/route.odb
 
 # Fill the empty sites
-# Decaps go first so that the supply gets what room is left, then fillers.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The placer fills each gap with cells of the implant of its neighbour, so
+# every threshold flavour needs its own decaps and fillers. Decaps are the
+# wider cells and are used first, and the fillers close what remains.
+set filler_masters {}
+foreach vt $vt_flavors {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $filler_masters
 check_placement -verbose
 global_connect
 
