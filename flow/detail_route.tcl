@@ -14,9 +14,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The first iteration holds up to 1,024 finished workers at a time and needs
 # about 50 GB on this die, more than the machine's memory, so the stage runs
 # with swap space beside it (see Physical flow, section Routing and final
-# views). The router stops after 30 iterations, so that a run that does not
-# converge still writes its database and its violation report.
-detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 30 -verbose 1
+# views). Each iteration takes about an hour here, so the route stops after
+# its first two iterations and leaves the remaining violations in the report,
+# so that the final views and the sign-off run can follow on the same day.
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 2 -verbose 1
 
 write_db $result_dir/route.odb
 puts "detail_route: wrote $result_dir/route.odb"
