@@ -29,6 +29,62 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops after the floorplan and the chains are stitched after global placement"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_rx.u_elastic_buffer.g_write_pointer_sync[*].u_sync.d", "g_lane[*].u_lane_rx.u_elastic_buffer.g_read_pointer_sync[*].u_sync.d"]
+stages = 2
+reason = "Gray write and read pointers of each elastic buffer, one flop straight into a two-stage sync_bit per bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_rx.u_elastic_buffer.overflow_toggle"]
+stages = 3
+reason = "overflow toggle of each elastic buffer, turned into one pulse in the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.commit_req", "u_reg_port.commit_ack", "u_reg_port.fetch_req", "u_reg_port.fetch_ack"]
+stages = 3
+reason = "request and acknowledge toggles of the commit and fetch handshakes between the register port and the core"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "lane*_rst_n"]
+to = ["u_*_rst_sync.stage", "g_lane_reset[*].u_*_rst_sync.stage"]
+stages = 3
+reason = "each reset pin feeds a three-flop synchronizer in its own domain and in every partner domain of its crossings"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_lane_rx.u_elastic_buffer.entries"]
+to = ["g_lane[*].u_lane_rx.sym_data", "g_lane[*].u_lane_rx.sym_error"]
+reason = "elastic buffer words, read into the core only while the synchronized write pointer differs from the read pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.u_cfg.g_pps_word[*].value", "u_reg_port.set_slices"]
+to = ["u_reg_port.u_core.active_set_n", "u_reg_port.u_core.active_slices", "u_reg_port.u_core.slices_nonzero"]
+reason = "stored parameter set and slice count, held still while COMMIT is set and copied at a frame start once the commit toggle has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.fetch_addr"]
+to = ["u_reg_port.u_core.addr_core"]
+reason = "core register number, held still by the cfg side and taken once the fetch request toggle has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.fetch_events", "u_reg_port.fetch_code_errors", "u_reg_port.fetch_data"]
+to = ["u_reg_port.u_cfg.events_capture", "u_reg_port.u_cfg.code_capture", "u_reg_port.u_cfg.data_capture"]
+reason = "fetched core words, held still by the core and captured behind a clock gate that the crossed acknowledge toggle closes"
+
+# Average over the streamed frames only. The lanes start at 1.29 us, after
+# reset and the register writes, and the last USB4 word leaves at 17.4 us.
+[power]
+workload = "test=workload"
+from_ns = 1300
+to_ns = 17500
+
 [[fault]]
 name = "floorplan_rotate_macro"
 build = "env FAULT=rotate_macro FAULT_DB=build/allanite_dsc/placed.odb openroad -no_init -threads 2 -exit tests/faults/make_fault.tcl"
