@@ -425,8 +425,10 @@ Routing and final views
 cell pins and the follow-pin vias, and 20% of M4 to M7. It routes with up to
 50 congestion iterations and repairs setup on the global routes for at most
 50 moves, updating the changed routes incrementally. ``flow/detail_route.tcl``
-routes on M2 to M7 and stops after 30 iterations, so that a run that does not
-converge still writes its database and its violation report.
+routes on M2 to M7 with the router's stock schedule and stops after its
+iterations 0 to 2 (``-droute_end_iter 2`` runs three), because each iteration
+takes about an hour on this die. The violations left are written to
+``build/flow/route_drc.rpt``, and the route is not clean.
 
 The router does not fit the machine's 48 GB on this die. It routes in workers
 of 7 by 7 global-route cells (0.57 um each) with a halo of 2 um, keeps up to
@@ -438,7 +440,9 @@ steps* in ``runs/``). The stage therefore runs with the router's own schedule
 at 12 threads, and the machine needs swap space beside it (see the README).
 The first iteration takes over an hour.
 
-``flow/finish.tcl`` fills the empty sites with decaps and fillers, writes the
+``flow/finish.tcl`` fills the empty sites with decaps and fillers of all three
+threshold flavours, since the placer takes the implant of each gap's
+neighbour. It writes the
 final database, DEF and netlist, and extracts parasitics with the platform's
 rules into one SPEF that serves both corners. ``scripts/stream_gds.sh``
 streams the GDS with KLayout, using the platform's technology file written
