@@ -426,8 +426,8 @@ cell pins and the follow-pin vias, and 20% of M4 to M7. It routes with up to
 50 congestion iterations and repairs setup on the global routes for at most
 50 moves, updating the changed routes incrementally. ``flow/detail_route.tcl``
 routes on M2 to M7 with the router's stock schedule and stops after its
-iterations 0 to 2 (``-droute_end_iter 2`` runs three), because each iteration
-takes about an hour on this die. The violations left are written to
+first iteration (``-droute_end_iter 0``; the count starts at 0), because each
+iteration takes over an hour on this die. The violations left are written to
 ``build/flow/route_drc.rpt``, and the route is not clean.
 
 The router does not fit the machine's 48 GB on this die. It routes in workers
@@ -437,8 +437,9 @@ every routed shape and marker of the design as well. It passed 42 GB at 40% of
 its first iteration, at 8 threads and at 4 alike, and workers of 4 by 4 cells
 needed as much and left twice the violations (*Detailed route in single
 steps* in ``runs/``). The stage therefore runs with the router's own schedule
-at 12 threads, and the machine needs swap space beside it (see the README).
-The first iteration takes over an hour.
+at 14 threads, and the machine needs swap space beside it (see the README).
+The first iteration takes over an hour, and the second had covered only 30%
+of its workers after 26 minutes, with the router swapping.
 
 ``flow/finish.tcl`` fills the empty sites with decaps and fillers of all three
 threshold flavours, since the placer takes the implant of each gap's
