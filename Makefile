@@ -21,7 +21,7 @@ COMMON := flow/common.tcl flow/macros.tcl
 PLACE_SDC := constraints/func.sdc constraints/shift.sdc
 
 .PHONY: test bench model-test unit-test synth floorplan scan_replace pdn global_place scan_stitch place report \
-  cts grt route final gds own-checks signoff \
+  cts grt route eco final gds own-checks signoff \
   check check-place check-floorplan ci-place early clean_flow FORCE
 
 # Tests
@@ -77,6 +77,12 @@ $(STAMPS)/grt.sha: FORCE
 $(STAMPS)/route.sha: FORCE
 	@$(STAMP) $@ flow/detail_route.tcl $(COMMON)
 
+$(STAMPS)/extract.sha: FORCE
+	@$(STAMP) $@ flow/extract.tcl $(COMMON) $(PLACE_SDC)
+
+$(STAMPS)/eco.sha: FORCE
+	@$(STAMP) $@ flow/eco.tcl flow/extract.tcl $(COMMON) $(PLACE_SDC)
+
 $(STAMPS)/final.sha: FORCE
 	@$(STAMP) $@ flow/finish.tcl $(COMMON)
 
@@ -97,6 +103,7 @@ report: $(REPORTS)/place_report.txt $(REPORTS)/placed.png
 cts: $(RESULTS)/cts.odb
 grt: $(RESULTS)/grt.odb
 route: $(RESULTS)/route.odb
+eco: $(RESULTS)/eco.odb
 final: $(RESULTS)/final.odb
 gds: $(RESULTS)/final.gds
 
@@ -147,6 +154,19 @@ $(RESULTS)/grt.odb: $(STAMPS)/grt.sha $(RESULTS)/cts_repaired.odb
 $(RESULTS)/route.odb: $(STAMPS)/route.sha $(RESULTS)/grt.odb
 	mkdir -p $(RESULTS) $(REPORTS)
 	time $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(REPORTS)/detail_route.log
+
+# Timing repair on the routed database
+# The routed database is extracted in a session of its own, the repair reads
+# that SPEF, and the repaired database is extracted again for its figures. The
+# final stage does not read it yet, because the route is not clean.
+$(RESULTS)/route.spef: $(STAMPS)/extract.sha $(RESULTS)/route.odb
+	mkdir -p $(RESULTS) $(REPORTS)
+	time $(OPENROAD) flow/extract.tcl 2>&1 | tee $(REPORTS)/route_extract.log
+
+$(RESULTS)/eco.odb: $(STAMPS)/eco.sha $(RESULTS)/route.odb $(RESULTS)/route.spef
+	mkdir -p $(RESULTS) $(REPORTS)
+	time $(OPENROAD) flow/eco.tcl 2>&1 | tee $(REPORTS)/eco.log
+	time EXTRACT_DB=$(RESULTS)/eco.odb $(OPENROAD) flow/extract.tcl 2>&1 | tee $(REPORTS)/eco_extract.log
 
 $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.spef &: $(STAMPS)/final.sha $(RESULTS)/route.odb
 	mkdir -p $(RESULTS) $(REPORTS)

@@ -441,10 +441,45 @@ at 14 threads, and the machine needs swap space beside it (see the README).
 The first iteration takes over an hour, and the second had covered only 30%
 of its workers after 26 minutes, with the router swapping.
 
+``make eco`` repairs the last setup and hold misses on the routed database
+itself. ``flow/extract.tcl`` counts the routing violations with the router's
+own checker, extracts the wires with the platform's rules into
+``build/allanite_dsc/route.spef`` and times both corners on them. It never
+writes the database, because extraction reorders the wires that it measures
+and leaves shorts and spacing violations behind. ``flow/eco.tcl`` reads that
+SPEF into each corner by name and then the SDC, so that the port budgets
+count from the routed tree, and repairs in three steps:
+
+#. Hold is repaired to a margin of 5 ps with the RVT hold buffers
+   (``HB1xp67`` to ``HB4xp67``), without giving up setup, and the buffers are
+   legalized.
+#. Setup is repaired to a margin of 15 ps by threshold swaps, sizing and pin
+   swaps only. The margin covers the cells that the legalizer moved aside,
+   whose nets keep their extracted parasitics in the session although they
+   were rerouted.
+#. The detailed router routes the nets whose wires the incremental global
+   route removed, keeps every other wire, and repairs the violations near the
+   new wires for one iteration.
+
+The global router follows every change, so each net that the repair changes
+is estimated from its own global route, and every other net keeps its
+extracted parasitics. The stage then extracts ``eco.odb`` again, and
+``build/flow/eco_extract.log`` gives the repaired database's worst setup and
+hold slack and its violation count beside those of ``route_extract.log``.
+The final stage still reads ``route.odb``, because the route is not clean yet
+and the repair's own route would have to clear every violation of it first.
+
+The stage has not run on this die yet. Extraction, the repair and the
+incremental global route grow with the number of nets, but the router's
+iterations each visit every worker of the die, even where nothing changed,
+and it redoes pin access for every instance (8 minutes at 12 threads on this
+die), so the route dominates the stage's time. The setup repair stops after
+200 iterations, and the hold repair fails the stage if it needs buffers for
+more than 20% of the instances.
+
 ``flow/finish.tcl`` fills the empty sites with decaps and fillers of all three
 threshold flavours, since the placer takes the implant of each gap's
-neighbour. It writes the
-final database, DEF and netlist, and extracts parasitics with the platform's
+neighbour. It writes the final database, DEF and netlist, and extracts parasitics with the platform's
 rules into one SPEF that serves both corners. ``scripts/stream_gds.sh``
 streams the GDS with KLayout, using the platform's technology file written
 beside the DEF, so that the LEF paths resolve. The SRAMs have no layout in the

@@ -1,0 +1,91 @@
+# Timing repair on the routed database
+
+source flow/common.tcl
+set_thread_count $thread_count
+
+read_db $result_dir/route.odb
+read_corner_libs
+
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# Reserve routing resources as the global route did
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.20
+
+# Time on the extracted wires
+# The wires were extracted by flow/extract.tcl in a session of its own,
+# because extraction damages the routing of the database that it measures. On
+# a routed database the repair keeps these parasitics for every net that it
+# leaves alone and estimates each net that it changes from its global route.
+# The SDC is read after them, so that the port budgets follow the routed tree.
+read_spef -corner slow $result_dir/route.spef
+read_spef -corner fast $result_dir/route.spef
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+
+# Repair hold without giving up setup
+# The global router follows every change from here on, so each net that the
+# repair touches gets a global route, and its estimate, at once. The margin is
+# 5 ps, half that after the tree, because only the changed nets are estimates
+# here. The repair takes its hold buffers only from the least leaky flavour,
+# RVT here, so the RVT hold buffers are freed for this repair: with only the
+# LVT ones free it took BUFx2_ASAP7_75t_R throughout.
+global_route -start_incremental
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R \
+  */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin 5
+set_dont_use $dont_use_cells
+
+# Legalize the hold buffers
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/eco_hold_congestion.rpt -verbose
+
+# Repair setup by sizing
+# Only threshold swaps, sizing and pin swaps are used: rebuffering a net needs
+# its whole global route, and a route read back from the database's guides can
+# miss a port's pin, which stopped the repair on a routed test block
+# (RSZ-0074). The repair keeps the extracted parasitics of the cells that the
+# legalizer moved aside for the hold buffers, although their nets were
+# rerouted, so it works to a margin of 15 ps. On that block a repair to 0 ps
+# came out 9 ps short once the result was routed and extracted. Each move
+# re-times both corners of the whole block, so the moves are bounded.
+global_route -start_incremental
+repair_timing -setup -setup_margin 15 -sequence "vt_swap,sizeup,swap" -max_iterations 200
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt -verbose
+set cells_after [llength [$block getInsts]]
+puts "eco: [expr {$cells_after - $cells_before}] cells added, $cells_after in all"
+
+# Time on the extracted and the new global routes
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+
+# Route the changed nets
+# The incremental global route took the wires off every net that it rerouted.
+# On a database with wires the router's first three iterations route only the
+# nets without them and keep every other wire as it is, and the iterations
+# after that repair the violations near their markers. Each iteration still
+# visits every worker of the die, so the route stops after iteration 3, the
+# fourth, which cleared the new wires' violations on a routed test block.
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 3 -verbose 1
+puts "eco: [drt::detailed_route_num_drvs] routing violations after the repair"
+
+# Join new cells to the supplies
+global_connect
+
+write_db $result_dir/eco.odb
+puts "eco: wrote $result_dir/eco.odb"
