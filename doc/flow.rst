@@ -161,6 +161,16 @@ clock-gate cells and the weak ``xp`` sizes. Each flop is named after the
 register bit that it holds, so that the synchronizer stages can be found in
 the layout.
 
+The netlist keeps the bus ports of the RTL (``usb4_tx_data[63:0]``,
+``scan_in[15:0]``), so the testbenches and the sign-off simulations
+instantiate the RTL and every netlist the same way. All other nets and the
+ports of the units are split into single bits. A unit output that drives a
+bus port directly gets a ``BUFx2`` (``port_buffer_N``), because Yosys would
+otherwise write the connection as an assign statement. The placement stage
+removes these buffers with the other synthesis buffers. OpenROAD names each
+bit of a bus port ``scan_in[3]``, without escapes, and ``findBTerm``,
+``get_ports`` and ``place_pin`` all take that name.
+
 ABC maps the logic for delay, driven by ``BUFx2`` and loaded with 3.9 fF. It
 sees neither wires nor derates, so it is not given the 1176 ps period itself
 but what remains of it for gates:

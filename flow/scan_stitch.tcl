@@ -123,8 +123,8 @@ proc port_buffer {name bterm} {
 # patterns must take the inversion into account at every other flop.
 set old_nets {}
 dict for {chain insts} [lsort -stride 2 -integer -index 0 $chains] {
-  set scan_in [$block findBTerm "scan_in\\\[$chain\\\]"]
-  set scan_out [$block findBTerm "scan_out\\\[$chain\\\]"]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
 
   set input_buffer [port_buffer "scan_in_buffer_$chain" $scan_in]
   [$input_buffer findITerm [lindex $buffer_cell 1]] connect [$scan_in getNet]

@@ -70,7 +70,9 @@ set abc_target_ps 900
 abc -D $abc_target_ps -constr $constraint_file -script flow/abc_map.script {*}$liberty_args {*}$dont_use_args
 
 # Clean up for the netlist
-splitnets -ports
+# Every net and every unit port is split into bits, and the top keeps the
+# RTL's bus ports, so that the netlist plugs into the same testbenches.
+splitnets -ports * $design/x:* %d
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$buffer_cell
@@ -86,6 +88,13 @@ setattr -mod -unset keep_hierarchy
 flatten
 delete {t:$scopeinfo}
 opt_clean -purge
+
+# Buffer unit outputs on bus ports
+# A bus port bit driven straight from a unit keeps the unit's net name and
+# would be written as an assign statement. Placement removes these buffers
+# with the other synthesis buffers.
+insbuf -buf {*}$buffer_cell
+yosys rename -enumerate -pattern port_buffer_% t:[lindex $buffer_cell 0]
 check -assert -mapped
 tee -o $report_dir/synth_stat.txt stat {*}$liberty_args {*}$macro_liberty_args
 

@@ -412,7 +412,7 @@ set chained 0
 set chain_errors 0
 dict for {clock chain_ids} $scan_domains {
   foreach chain $chain_ids {
-    set scan_in [$block findBTerm "scan_in\\\[$chain\\\]"]
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set sinks [scan_sinks [$scan_in getNet]]
     set length 0
     set last ""
@@ -425,7 +425,7 @@ dict for {clock chain_ids} $scan_domains {
       }
       lassign [lindex $sinks 0] kind object
       if {$kind eq "port"} {
-        if {$object ne "scan_out\\\[$chain\\\]"} {
+        if {$object ne "scan_out\[$chain\]"} {
           fail "chain $chain ends on $object"
           incr chain_errors
         }

@@ -13,22 +13,6 @@ CELL_MODELS = os.path.join("build", "models", "asap7_cells.v")
 SRAM_MODELS = ["models/fakeram_256x64.v", "models/fakeram7_128x64.v"]
 BENCH = "tests/four_state/four_state_tb.sv"
 
-# The RTL top has vector ports already, so its wrapper only renames it
-RTL_WRAPPER = """module four_state_dut (
-  input lane0_clk, lane1_clk, lane2_clk, lane3_clk, core_clk, cfg_clk,
-  input lane0_rst_n, lane1_rst_n, lane2_rst_n, lane3_rst_n, core_rst_n, cfg_rst_n,
-  input [19:0] lane0_data, lane1_data, lane2_data, lane3_data,
-  input usb4_credit_return, usb4_credit_init_valid, input [7:0] usb4_credit_init_count,
-  input reg_req, reg_write, input [11:0] reg_addr, input [31:0] reg_wdata,
-  input scan_en, input [15:0] scan_in,
-  output [63:0] usb4_tx_data, output usb4_tx_valid, usb4_tx_sop, usb4_tx_eop, usb4_tx_abort,
-  output usb4_credit_init_req, usb4_bw_req, reg_ack, reg_err, reg_irq, output [31:0] reg_rdata,
-  output [15:0] scan_out
-);
-  allanite_dsc u_top (.*);
-endmodule
-"""
-
 
 def say(message):
     print(f"four_state: {message}", flush=True)
@@ -83,18 +67,12 @@ def main():
         sources = [options.netlist]
         name = os.path.splitext(os.path.basename(options.netlist))[0]
         subject = options.netlist
-    wrapper = os.path.join(SIM_DIR, f"{name}_wrapper.v")
-    if options.rtl:
-        with open(wrapper, "w") as output:
-            output.write(RTL_WRAPPER)
-    elif subprocess.run([sys.executable, "scripts/dut_wrapper.py", options.netlist, "allanite_dsc", wrapper]).returncode:
-        fail("no wrapper for the netlist")
 
     # Compile
     image = os.path.join(SIM_DIR, f"{name}.vvp")
     say(f"compiling {subject} with Icarus")
     started = time.time()
-    status, output = run(["iverilog", "-g2012", "-o", image, "-s", "four_state_tb", BENCH, wrapper] + sources
+    status, output = run(["iverilog", "-g2012", "-o", image, "-s", "four_state_tb", BENCH] + sources
                          + SRAM_MODELS + [CELL_MODELS], os.path.join(SIM_DIR, f"{name}_compile.log"), options.timeout)
     if status != 0:
         # Show each failing source line once

@@ -56,7 +56,7 @@ set chains [open $output_dir/chains.txt w]
 set failures 0
 set total 0
 foreach chain [lsort -integer [concat {*}[dict values $scan_domains]]] {
-  set scan_in [$block findBTerm "scan_in\\\[$chain\\\]"]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
   if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
     puts "$check: FAIL scan_in\[$chain\] is not connected"
     incr failures
@@ -76,7 +76,7 @@ foreach chain [lsort -integer [concat {*}[dict values $scan_domains]]] {
     lassign [lindex $stages 0] kind object inversions
     incr parity $inversions
     if {$kind eq "port"} {
-      if {$object ne "scan_out\\\[$chain\\\]"} {
+      if {$object ne "scan_out\[$chain\]"} {
         puts "$check: FAIL chain $chain ends on $object"
         incr failures
       }

@@ -88,17 +88,13 @@ def main():
     if sorted(chains) != list(range(CHAINS)):
         fail(f"found chains {sorted(chains)}, expected 0 to {CHAINS - 1}")
 
-    # Cell models and a wrapper with vector ports
+    # Cell models
     models = CELL_MODELS[options.simulator]
     two_state = ["--two-state"] if options.simulator == "verilator" else []
     if subprocess.run([sys.executable, "scripts/asap7_models.py", models] + two_state).returncode != 0:
         fail("no cell models")
     netlist = os.path.join(work, "netlist.v")
-    wrapper = os.path.join(work, "wrapper.v")
-    if subprocess.run([sys.executable, "scripts/dut_wrapper.py", netlist, "allanite_dsc", wrapper,
-                       "scan_shift_dut"]).returncode != 0:
-        fail("no wrapper for the netlist")
-    sources = [BENCH, wrapper, netlist] + SRAM_MODELS + [models]
+    sources = [BENCH, netlist] + SRAM_MODELS + [models]
 
     # Random stream on every chain
     longest = max(length for length, parity in chains.values())

@@ -30,7 +30,7 @@ switch $fault {
   }
   lane_quarter {
     # Move one lane 1 data pin into the quarter of lane 0
-    move_pin {lane1_data\[0\]} [expr {[$die xMin] + [$die dx] / 8}] [$die yMin]
+    move_pin {lane1_data[0]} [expr {[$die xMin] + [$die dx] / 8}] [$die yMin]
     puts "fault: lane1_data\[0\] moved to the quarter of lane 0"
   }
   pin_side {

@@ -7,7 +7,7 @@ import sys
 
 FAULTS = {
     "rotate_macro": "is R180, not R0 or MY",
-    "lane_quarter": "lane1_data\\[0\\] lies outside the quarter of lane 1",
+    "lane_quarter": "lane1_data[0] lies outside the quarter of lane 1",
     "pin_side": "core_clk is on the south edge, not north",
 }
 

@@ -55,7 +55,7 @@ module four_state_tb;
   wire         reg_irq;
   wire [15:0]  scan_out;
 
-  four_state_dut dut (.*);
+  allanite_dsc dut (.*);
 
   // Clocks, lanes at their own phases
   always #(CORE_PS / 2) core_clk = ~core_clk;

@@ -23,7 +23,7 @@ module scan_shift_tb;
   wire         reg_irq;
 
   // Functional inputs held by the tester
-  scan_shift_dut dut (
+  allanite_dsc dut (
     .core_clk               (clock),
     .lane0_clk              (clock),
     .lane1_clk              (clock),
