@@ -121,3 +121,14 @@ SS and FF after the tree.
      - not run
      - 202,872 cells at synthesis, 1,687 balancing buffers
      - *Balanced clock trees*
+   * - first routed layout and sign-off run
+     - rebuild at commit b10d32c
+     - every stage to GDS, route stopped after its first iteration; sign-off
+       run stopped after 65 minutes
+     - -59.4 (sign-off report, SS)
+     - -0.99 (global routes)
+     - -37.4 ps (15,364 hold buffers)
+     - 0
+     - 90,063 router violations; 4,036 LVS shorts
+     - 202,872 cells at synthesis, 233,941 in the final database
+     - *First routed layout and sign-off run*

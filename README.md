@@ -7,23 +7,27 @@ the compressed stream as tunneled packets on a 64-bit credit link to the USB4
 transport layer. It is implemented flat in ASAP7 at an 850 MHz core clock with
 30 SRAM macros.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/final.png)
 
-The picture is the detail-placed layout of the RTL of commit 1f190f3 with the
-flow of commit 737d3b1 (`make place report`): SRAM columns in black along the
-north edge, standard cells in blue, the four lane receivers in the south strip
-of their quarters, die 696.6 by 139.3 um.
+The picture is the routed layout of the frozen RTL, M4 to M6 drawn from the
+GDS of the rebuild at commit b10d32c (`make gds`, then `scripts/gds_image.py`),
+die 696.6 by 139.3 um. The SRAM columns along the north edge have no layout in
+the platform and show as gaps. The route stopped after its first iteration.
 
 ## Status
 
 **Not signed off.** The RTL is frozen at commit e419fc7 (its RTL is that of
 commit 810a092), passes its testbench bit-exactly against the reference model
-and meets the coverage and mutant bars. A rebuild from the frozen RTL places
-with setup within 4 ps at SS and routes globally without overflow, but the
-detailed route has not finished: its first iteration takes 77 minutes and
-about 50 GB on this machine and leaves 123,253 violations (*Detailed route in
-single steps* in `runs/`). No routed database, GDS or whole sign-off run
-exists yet, and the netlist is still over its planned size.
+and meets the coverage and mutant bars. A rebuild of the frozen RTL from an
+empty build folder went through every stage to GDS (commit b10d32c), but its
+detailed route stopped after the first iteration with 90,063 violations,
+because each iteration takes about an hour and 47 GB with swap on this
+machine. A whole sign-off run was started on that layout (*First routed layout and
+sign-off run* in `runs/`). It passed lock, design, bench, coverage, mutants,
+structure, equiv, crossings, placement and grid, failed rtl, DRC and LVS,
+could not simulate the netlists (gatesim), and was stopped after 65 minutes,
+before it judged timing, clocks, electrical, routing, power, IR drop, faults
+and the record. The netlist is still over its planned size.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -32,30 +36,34 @@ exists yet, and the netlist is still over its planned size.
 | Testbench | every run passes | 12 of 12 runs pass | `tb/run_bench.sh`, commit 4b3c2f6 | met |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 16 of 20 | `signoff --only design,bench,mutants`, RTL of commit 810a092 with the bench of commit 4b3c2f6 | met |
 | Coverage | 90% of lines and branches | 99.2% lines, 98.4% branches | `signoff --only coverage`, commit 1f190f3 | met |
-| Setup at SS, 5% OCV, 850 MHz | WNS 0 at sign-off (about -59 ps at placement) | -3.4 ps placed (commit 953a016); -35.5 ps on the global routes after the balanced tree (flow of commit 281feb0) | `make grt` | open |
-| Hold at SS and FF | 0 | -42.3 ps on the global routes after 15,598 hold buffers, worst on scan inputs (flow of commit 281feb0) | `make grt` | open |
+| Setup at SS, 5% OCV, 850 MHz | WNS 0 at sign-off (about -59 ps at placement) | +5.8 ps placed; -49.4 ps (TNS -0.99 ns) on the global routes, worst on a clock-gate enable; -59.4 ps at SS in the sign-off run's timing report (check not judged) | rebuild at commit b10d32c, `make grt`; `signoff` | open |
+| Hold at SS and FF | 0 | -32.7 ps on the global routes after 15,364 hold buffers, worst on scan inputs; -37.4 ps in the sign-off run's timing reports (shift, SS; -36.9 ps at FF) | same runs | open |
 | Cells | about 50,000 (locked plan: 100,000, at most 1.5 times for sign-off) | 202,872 at synthesis (298,781 before the area pass) | `make synth`, commit 810a092 | open |
 | Outline | 5:1, 52% starting utilization | 696.6 x 139.3 um die (97,050 um2), 51.9% at the floorplan of the frozen netlist | `make floorplan`, commit e419fc7 | met, but taller than planned |
 | Pins on their edges, lanes in PHY order in their quarters | | met | `make check-floorplan`, commit 1f190f3 | met |
 | Lane receivers inside their quarters | | met | `make report`, commit 810a092 | met |
-| SLVT share | at most 28% of cells | 1.2% after placement, before the SLVT clock trees (about 6,300 tree cells) | `make report`, commit 810a092 | met |
-| Core clock tree | skew 80 ps, insertion 350 ps | 64 ps skew, 421 to 485 ps at SS; 57 ps, 270 to 326 ps at FF (placement parasitics with clock wires; the old tree had 130 ps and 399 to 529 ps) | tree stage of the present flow on the placement of commit e419fc7, `layout_check.py clock_tree` | skew met, insertion open |
-| Lane clock trees | skew 80 ps, insertion 350 ps | at most 72 ps skew and 268 ps insertion at SS | same run | met before routing |
-| Gray pointer buses | 700 ps, 150 ps skew | worst 161 ps, skew 72 ps at SS (placement parasitics, measured before the report counted clock wires) | `layout_check.py gray_bus`, flow of commit 737d3b1 | met before routing, to be measured again |
-| Global route | no overflow | no overflow, 38.0% of resources | `make grt`, flow of commit 281feb0 | met |
-| Detailed route, DRC, LVS, antennas | clean | not finished: 123,253 violations after the first of 30 iterations, stopped in the second | `flow/detail_route.tcl`, commit 953a016 | open |
-| Four-state simulation: no control output unknown after reset | | pass on the synthesized netlist (the RTL does not compile in Icarus 13) | `scripts/four_state.py`, commit 810a092 | met on the netlist |
-| Scan shift through all 16 chains at 200 MHz | | pass, 43,658 flops, placed netlist | `scripts/scan_shift.py`, commit 810a092 | met before routing |
-| Static IR drop | at most 3% per rail | not measured | | open |
+| SLVT share | at most 28% of cells | 4.5% of 233,941 cells on the final database | `make own-checks`, rebuild at commit b10d32c | met |
+| Core clock tree | skew 80 ps, insertion 350 ps | 67.6 ps skew, 420.3 to 487.9 ps at SS; 72.1 ps, 267.6 to 339.8 ps at FF (extracted routed wires) | `make own-checks`, rebuild at commit b10d32c | skew met, insertion open at SS |
+| Lane clock trees | skew 80 ps, insertion 350 ps | lane 3: 83.9 ps skew at SS; lanes 0 to 2 at most 72.9 ps and 272.0 ps at SS; all within limits at FF | same run | open (lane 3 at SS) |
+| Gray pointer buses | 700 ps, 150 ps skew | worst 180.9 ps, skew 81.4 ps at SS; 91.7 ps, 40.1 ps at FF (extracted routed wires) | same run | met |
+| Global route | no overflow | no overflow, 38.0% of resources | `make grt`, rebuild at commit b10d32c | met |
+| Detailed route, DRC, LVS, antennas | clean | 90,063 violations after the first iteration (the stage stops there); DRC: 22 rules broken beyond a stock block's in 196 of 980 windows; LVS: 4,036 shorts, one of them VDD to VSS | `make route`, rebuild at commit b10d32c; `signoff` | open |
+| Four-state simulation: no control output unknown after reset | | pass on the synthesized netlist (the RTL does not compile in Icarus 13) | `make own-checks`, rebuild at commit b10d32c | met on the netlist |
+| Scan shift through all 16 chains at 200 MHz | | pass, 43,659 flops, final netlist | same run | met |
+| Static IR drop | at most 3% per rail | not judged: the sign-off run was stopped before the check | `signoff`, rebuild at commit b10d32c | open |
 | Routing layers | M1 to M7 | set, nothing above M7 | `make check-floorplan` | met |
 
-Every sign-off check other than lock, design, bench, coverage, mutants and
-the early checks has not been run, because they need the routed layout. The
-open misses are listed in `signoff/pending`, and `runs/` records each run with
-its figures. The detailed route's time and memory, the core clock tree's
-insertion delay and the netlist's size (about 90,000 cells per engine against 14,000 planned)
-are the main open work. ASAP7 states no antenna rules, so the antenna check of
-the final stage has nothing to measure.
+The figures above come from the rebuild at commit b10d32c, whose stage
+scripts are those of commit 3b3c44f. The synthesis has kept the top's bus
+ports since then, which changes every stage, so the next rebuild starts from
+synthesis. The open misses are listed in `signoff/pending`, and `runs/`
+records each run with its figures. The detailed route's time and memory, the
+core clock tree's insertion delay, the clock-gate enable paths and the
+netlist's size (about 90,000 cells per engine against 14,000 planned) are the
+main open work. ASAP7 states no antenna rules, so the antenna check has
+nothing to measure. The timing repair on the routed database (`make eco`) is
+written and proved on a small routed block, but it is not yet in the chain
+to the final views and has not run on this die.
 
 ## Tools
 
@@ -79,6 +87,7 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
     make check                   # placed-database checks and floorplan targets
     make grt                     # clock trees, hold repair and global route
     make gds                     # detailed route, fill, final views and GDS
+    make eco                     # timing repair on the routed database (not yet in the chain)
     make own-checks              # the project's own sign-off scripts
     make signoff                 # everything above, then the whole sign-off
     signoff run signoff/allanite_dsc.toml --only lock,design,bench,coverage,mutants
@@ -87,14 +96,14 @@ Each flow stage writes its database under `build/allanite_dsc/` and is redone
 only when the content of its inputs changes. The test command is `make test`.
 CI (`.ci/run`) runs `make test`, the sign-off checks above, the flow through
 placement with its checks and `signoff run --early` on the placed database.
-The last CI run took 46 minutes, over the 20-minute aim, mostly in synthesis
-and placement and in the mutant runs (about 20 minutes); coverage adds about
-3 minutes from the RTL freeze on.
+The last CI run took 40 minutes (2,392 s), over the 20-minute aim, mostly in
+synthesis and placement (about 30 minutes) and in the mutant runs (14 minutes
+in the whole sign-off run at 10 cores).
 
 The detailed route needs more memory than the machine's 48 GB. Before
 `make route` or `make signoff`, give the machine swap space, for example:
 
-    fallocate -l 24G /var/cache/swapfile && chmod 600 /var/cache/swapfile
+    fallocate -l 32G /var/cache/swapfile && chmod 600 /var/cache/swapfile
     mkswap /var/cache/swapfile && swapon /var/cache/swapfile
 
 ## Documents
