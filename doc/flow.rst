@@ -707,7 +707,10 @@ Skew is the latest arrival less the earliest, and insertion delay is the
 latest arrival from the clock port. ``core_clk`` and the four lane clocks are
 judged, and ``cfg_clk`` is reported only. The constraints set no clock-path
 slew limit, so slew is reported and judged only when you give
-``--max-slew-ps``.
+``--max-slew-ps``. ``--clocks`` names the trees to judge, when only some are
+wanted (the ``clock_bypass`` fault judges ``lane1_clk`` alone, since the
+core tree misses its insertion limit on the clean tree database); a name that
+is not a clock port fails the check.
 
 Threshold and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -753,7 +756,9 @@ the sign-off's copy of the project.
      - 8 lane 1 registers moved from the tree onto the ``lane1_clk`` port net
      - ``lane1_clk`` over its skew limit
    * - ``slvt_swap``
-     - every other RVT cell swapped to its SLVT twin
+     - every other LVT or RVT logic cell swapped to its SLVT twin (about
+       half of the cells; swapping RVT cells alone, as the fault first did,
+       raised the share by a few points only, since most cells are LVT)
      - SLVT over 28%
 
 ``tests/faults/plant_layout_fault.tcl`` plants the four layout faults, reading

@@ -8,6 +8,17 @@ set max_insertion_ps [limit max_insertion_ps]
 set max_slew_ps [limit max_slew_ps]
 set tree_fanout [limit tree_fanout]
 
+# Judge only the named trees, when the command names some
+# A name that is not a clock port stops the check.
+if {[info exists ::env(CHECK_CLOCKS)] && [string trim $::env(CHECK_CLOCKS)] ne ""} {
+  foreach port $::env(CHECK_CLOCKS) {
+    if {[lsearch -exact $clock_ports $port] < 0} {
+      verdict FAIL "$port is not one of the clock ports $clock_ports"
+    }
+  }
+  set clock_ports $::env(CHECK_CLOCKS)
+}
+
 # Stop on a database without a tree
 set networks {}
 set missing {}
@@ -101,4 +112,4 @@ foreach line $failed_clocks {
 if {[llength $failed_clocks]} {
   verdict FAIL "[llength $failed_clocks] clock trees miss their targets at $corner"
 }
-verdict PASS "core and lane trees within $max_skew_ps ps of skew and $max_insertion_ps ps of insertion at $corner"
+verdict PASS "trees of [join $clock_ports {, }] within $max_skew_ps ps of skew and $max_insertion_ps ps of insertion at $corner"

@@ -66,6 +66,8 @@ def main():
     tree.add_argument("--max-slew-ps", type=float, default=None,
                       help="judge clock-tree slew too (the constraints set no clock-path slew limit)")
     tree.add_argument("--tree-fanout", type=int, default=TREE_FANOUT, help=argparse.SUPPRESS)
+    tree.add_argument("--clocks", nargs="+", default=[],
+                      help="judge only these clock ports' trees (default: every clock port)")
 
     vt = commands.add_parser("vt_utilization", help="SLVT share and standard-cell utilization")
     vt.add_argument("--max-slvt-pct", type=float, default=28.0)
@@ -88,6 +90,8 @@ def main():
               if name.startswith("max_") or name == "tree_fanout"}
     corners = getattr(options, "corners", [""])
     spef = dict(item.split("=", 1) for item in getattr(options, "spef", []))
+    if getattr(options, "clocks", []):
+        os.environ["CHECK_CLOCKS"] = " ".join(options.clocks)
 
     # One session per corner, so that no corner's figures mix with another's
     verdicts = []

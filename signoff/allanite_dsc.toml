@@ -130,7 +130,7 @@ needs = ["build/allanite_dsc/placed.odb"]
 [[fault]]
 name = "clock_bypass"
 build = "env FAULT=clock_bypass FAULT_IN=build/allanite_dsc/cts.odb openroad -no_init -threads 2 -exit tests/faults/plant_layout_fault.tcl"
-command = "python3 scripts/layout_check.py clock_tree build/allanite_dsc/cts.odb --corners SS"
+command = "python3 scripts/layout_check.py clock_tree build/allanite_dsc/cts.odb --corners SS --clocks lane1_clk"
 says = "FAIL lane1_clk: skew"
 needs = ["build/allanite_dsc/cts.odb"]
 

@@ -43,12 +43,15 @@ switch $fault {
     puts "fault: SE of [$inst getName] now tied low"
   }
   slvt_swap {
-    # Swap every other RVT cell to its SLVT twin
+    # Swap every other LVT or RVT logic cell to its SLVT twin
+    # The netlist is mostly LVT, so swapping RVT cells alone moves the SLVT
+    # share by a few points only; this lifts it to about half of the cells.
     set swapped 0
     set index 0
     foreach inst [$block getInsts] {
       set name [[$inst getMaster] getName]
-      if {![regexp {^(.*)_ASAP7_75t_R$} $name -> base] || [incr index] % 2} {
+      if {[regexp {^(TAPCELL|FILLER|DECAP)} $name] ||
+          ![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base] || [incr index] % 2} {
         continue
       }
       set twin [$db findMaster ${base}_ASAP7_75t_SL]
@@ -56,7 +59,7 @@ switch $fault {
         incr swapped
       }
     }
-    puts "fault: $swapped cells swapped from RVT to SLVT"
+    puts "fault: $swapped cells swapped from LVT or RVT to SLVT"
   }
   clock_bypass {
     # Hang 8 lane 1 registers straight on the clock port, ahead of the tree

@@ -29,7 +29,7 @@ FAULTS = {
     ),
     "clock_bypass": (
         {"fault": "clock_bypass", "input": "build/allanite_dsc/cts.odb"},
-        LAYOUT + ["clock_tree", "build/faults/clock_bypass.odb", "--corners", "SS"],
+        LAYOUT + ["clock_tree", "build/faults/clock_bypass.odb", "--corners", "SS", "--clocks", "lane1_clk"],
         "FAIL lane1_clk: skew",
     ),
     "slvt_swap": (
