@@ -216,9 +216,11 @@ own-checks: $(RESULTS)/synth.v $(FINAL_DB) $(FINAL_SPEF) $(RESULTS)/cts.odb
 # Whole sign-off from the sources
 # Every stage is rebuilt where its inputs changed, then the sign-off command
 # and the own scripts run; the target fails where any of them fails.
+# SIGNOFF_ARGS passes options to the command, such as "-j 10 --record".
+SIGNOFF_ARGS ?=
 signoff: $(RESULTS)/final.gds
 	status=0; \
-	signoff run signoff/allanite_dsc.toml || status=1; \
+	signoff run signoff/allanite_dsc.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
