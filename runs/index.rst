@@ -154,3 +154,16 @@ SS and FF after the tree.
      - not run
      - 202,872 cells at synthesis, 2,106 balancing buffers
      - *Bus-port rebuild to global route*
+   * - routed bus-port layout, whole sign-off
+     - synthesis of commit 9a07fa2, flow of a31d1b0; make signoff at commit
+       fe85170
+     - every stage to GDS, route stopped after its first iteration; sign-off
+       and own scripts to their verdicts
+     - -158.8 (sign-off, SS)
+     - 22.9 ns over 742 endpoints (sign-off)
+     - -61.2 ps (FF, 1,416 endpoints)
+     - 0
+     - 76,090 router violations; 14 rules beyond a stock block's; 3,588 LVS
+       shorts
+     - 202,872 cells at synthesis, 237,157 in the final database
+     - *Sign-off run on the routed bus-port layout*
