@@ -392,9 +392,11 @@ tall at the south edge of its own quarter, below the SRAM columns, and
 detailed placement legalizes them. The receivers land on logic that the placer
 had already put at the south edge (beside lane 3, 72% of the area was cells),
 so the other cells inside each receiver's box are then taken off and put back
-by an incremental global placement, with the receivers held in place. This
-cleared the global-route congestion of the south-east corner, at a cost in
-setup that is still open (*Bus-port rebuild to global route* in ``runs/``).
+by a timing-driven incremental global placement, with the receivers held in
+place. This cleared the global-route congestion of the south-east corner
+(*Bus-port rebuild to global route* in ``runs/``). Without timing the
+incremental placement lost 34 ps of setup at detailed placement (*Timing-driven
+re-placement and setup repair after the tree*).
 The paths from each receiver to the centre are then repaired with the rest.
 
 ``flow/detail_place.tcl`` repairs slew, capacitance and fanout on the nets
@@ -434,8 +436,12 @@ On the rebuild of commit e419fc7 this added 1,687 cells.
 so that the port budgets follow the built tree's mean arrival, and repairs
 hold at SS and FF with a 10 ps margin, with the RVT delay cells
 (``HB1xp67`` to ``HB4xp67``) freed, in two rounds: the second, on the
-legalized placement, takes the endpoints that the first one left. Setup is not repaired here, because
-each move re-times the whole block with the tree and both corners.
+legalized placement, takes the endpoints that the first one left. Setup is
+repaired first, with a 10 ps margin and at most 300 moves, because the tree
+costs about 110 ps of setup at SS (mostly clock-gate enables, whose gates are
+clocked ahead of the registers that launch them) and the hold repair may give
+up setup. On the rebuild of this flow the setup repair met its margin in 209
+moves, and the hold repair then took setup back to -51.4 ps.
 
 Routing and final views
 -----------------------

@@ -24,6 +24,17 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Repair setup with the built tree
+# The tree costs about 150 ps of setup (WNS -28.7 ps after placement, -174.9 ps
+# with the tree) and the hold repair below may give up setup, so setup is
+# repaired first. The moves are bounded, because each one re-times both
+# corners of the whole block.
+repair_timing -setup -setup_margin 10 -max_iterations 300
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
 # Repair hold at both corners
 # A margin of 10 ps covers the difference between placement estimates and
 # extracted wires at the fast corner. With 20 ps nearly every direct scan hop

@@ -77,7 +77,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # y = 0 to 20 um, and global routing overflowed there by about 6,700 tracks.
 # The other cells inside each receiver's box are taken off, and with the
 # receivers held in place an incremental global placement puts them back
-# round the receivers at the target density.
+# round the receivers at the target density. The placement is timing-driven:
+# without timing the re-placed cells lost 34 ps of setup (WNS -28.7 ps after
+# detailed placement, against +5.8 ps on the stock placement).
 set receivers {}
 set boxes {}
 for {set lane 0} {$lane < 4} {incr lane} {
@@ -112,7 +114,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "place: $freed cells taken off the receivers' boxes"
-global_placement -incremental -density 0.60 -pad_left 1 -pad_right 1
+global_placement -incremental -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 foreach inst $receivers {
   $inst setPlacementStatus PLACED
 }

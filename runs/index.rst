@@ -154,3 +154,14 @@ SS and FF after the tree.
      - not run
      - 202,872 cells at synthesis, 2,106 balancing buffers
      - *Bus-port rebuild to global route*
+   * - timing-driven re-placement, setup repair after the tree
+     - synthesis and floorplan of commit 9a07fa2, flow of this record
+     - placement, clock tree, setup and hold repair, global route
+     - -54.5 (global routes, after repair)
+     - -1.20
+     - -44.6 ps on the global routes (+4.6 ps after hold repair, 14,046
+       hold buffers)
+     - 0
+     - not run
+     - 202,872 cells at synthesis, 1,640 balancing buffers
+     - *Timing-driven re-placement and setup repair after the tree*
