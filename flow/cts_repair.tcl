@@ -44,14 +44,17 @@ report_tns
 # platform's *xp* pattern bars them, and one of them gives the delay of a chain
 # of BUFx2. At commit b10d32c the repair with buffers alone inserted 15,364 of
 # them and still left hold at -29.6 ps (RSZ-0064); a second round on the
-# legalized placement takes the endpoints that the first one left.
+# legalized placement takes the endpoints that the first one left. The repair
+# keeps the setup slack that the repair above won: allowed to give it up, it
+# inserted 14,046 buffers and left setup at -51.4 ps, against 4,210 and
+# +9.5 ps, with hold at +4.6 ps both ways.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R \
   */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin 10
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -min
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin 10
 set_dont_use $dont_use_cells
 
 # Legalize

@@ -157,9 +157,9 @@ SS and FF after the tree.
    * - timing-driven re-placement, setup repair after the tree
      - synthesis and floorplan of commit 9a07fa2, flow of this record
      - placement, clock tree, setup and hold repair, global route
-     - -54.5 (global routes, after repair)
-     - -1.20
-     - -44.6 ps on the global routes (+4.6 ps after hold repair, 14,046
+     - -76.2 (global routes, after repair)
+     - -1.33
+     - -19.3 ps on the global routes (+4.6 ps after hold repair, 4,210
        hold buffers)
      - 0
      - not run

@@ -14,7 +14,7 @@ Changes
 ``flow/place.tcl`` now runs the incremental placement round the receivers
 with ``-timing_driven``. ``flow/cts_repair.tcl`` repairs setup with the built
 tree (margin 10 ps, at most 300 moves) and legalizes, before the two rounds
-of hold repair. Synthesis, floorplan, tree and global route are those of
+of hold repair, and the hold repair no longer gives up setup. Synthesis, floorplan, tree and global route are those of
 commit a31d1b0. The run was ``make grt`` from the placed power grid, at 8
 threads, beside the whole sign-off run on the routed layout of commit
 a31d1b0's flow.
@@ -27,38 +27,55 @@ Results
 
    * - Point
      - Flow of commit a31d1b0
-     - With both changes
+     - Both changes, hold repair allowed to give up setup
+     - Both changes, hold repair keeping setup
    * - after the incremental placement round the receivers
      - -465.3 ps
      - -7.1 ps
+     - same
    * - after detailed placement
      - -28.7 ps
      - +2.1 ps
+     - same
    * - with the tree, before repair
      - -174.9 ps, TNS -8.87 ns, hold -89.7 ps
      - -111.3 ps, TNS -1.94 ns, hold -72.7 ps
+     - same
    * - after the setup repair
      - not run
      - +10.1 ps, 209 moves (28 buffers, 59 sizes, 4 clones)
+     - same
    * - after the hold repair
      - -204.7 ps, TNS -24.9 ns, hold +7.5 ps
      - -51.4 ps, TNS -0.13 ns, hold +4.6 ps
+     - +9.5 ps, TNS 0, hold +4.6 ps
    * - hold buffers
      - 16,883 + 367
      - 13,698 + 348
+     - 3,856 + 354
    * - global route, first pass overflow cleared in
      - 13 rounds
      - 10 rounds
+     - 9 rounds
    * - global routes, before repair
      - -248.7 ps, TNS -101.4 ns
      - -167.7 ps, TNS -17.5 ns
+     - -165.9 ps, TNS -10.5 ns
    * - global routes, after repair
      - -103.3 ps, TNS -30.1 ns, hold -59.1 ps
      - -54.5 ps, TNS -1.20 ns, hold -44.6 ps
+     - -76.2 ps, TNS -1.33 ns, hold -19.3 ps
 
 The setup repair after the tree met its 10 ps margin at every endpoint. The
-hold repair that follows may still give up setup (it runs with
-``-allow_setup_violations``), and took 61.5 ps back. The worst endpoint
+hold repair that follows ran first with ``-allow_setup_violations``, as in
+the flow before, and took 61.5 ps of setup back with 14,046 buffers. Without
+that option it kept the setup slack, with 4,210 buffers and the same worst
+hold slack. That stage and the global route after it were run as trials from
+copies of the two stage scripts that differed only in their file paths, and
+their databases were then taken as the stages' outputs of the flow with
+the option removed (commit of this record). On the global routes it leaves
+22 ps more setup miss after the bounded repair, at about the same TNS, and
+25 ps less hold miss. The worst endpoint
 with the tree, before repair, is again a clock-gate enable in a substream
 multiplexer: a gate sits above its registers in the tree and is clocked
 earlier than the register that launches its enable. On the global routes the
