@@ -16,6 +16,16 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# Give every tie load its own tie cell
+# Synthesis leaves one tie cell per constant and unit. One of them drove the
+# D pins of eight registers across an engine, with 2.8 ns of slew at sign-off.
+# This must come before remove_buffers, which would join the ties' buffers.
+foreach tie [list $tie_low $tie_high] {
+  set tie_cell [get_lib_cells [lindex $tie 0]]
+  set tie_lib [get_name [get_property [lindex $tie_cell 0] library]]
+  repair_tie_fanout $tie_lib/[lindex $tie 0]/[lindex $tie 1]
+}
+
 # Drop synthesis buffers and buffer the ports
 # Sign-off wants a buffer at every switching port. Scan ports get theirs when
 # the chains are stitched.
