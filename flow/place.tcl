@@ -16,6 +16,16 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# Give every tie load its own tie cell
+# Synthesis leaves one tie cell per constant and unit. One of them drove the
+# D pins of eight registers across an engine, with 2.8 ns of slew at sign-off.
+# This must come before remove_buffers, which would join the ties' buffers.
+foreach tie [list $tie_low $tie_high] {
+  set tie_cell [get_lib_cells [lindex $tie 0]]
+  set tie_lib [get_name [get_property [lindex $tie_cell 0] library]]
+  repair_tie_fanout $tie_lib/[lindex $tie 0]/[lindex $tie 1]
+}
+
 # Drop synthesis buffers and buffer the ports
 # Sign-off wants a buffer at every switching port. Scan ports get theirs when
 # the chains are stitched.
@@ -77,7 +87,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # y = 0 to 20 um, and global routing overflowed there by about 6,700 tracks.
 # The other cells inside each receiver's box are taken off, and with the
 # receivers held in place an incremental global placement puts them back
-# round the receivers at the target density.
+# round the receivers at the target density. The placement is timing-driven:
+# without timing the re-placed cells lost 34 ps of setup (WNS -28.7 ps after
+# detailed placement, against +5.8 ps on the stock placement).
 set receivers {}
 set boxes {}
 for {set lane 0} {$lane < 4} {incr lane} {
@@ -112,7 +124,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "place: $freed cells taken off the receivers' boxes"
-global_placement -incremental -density 0.60 -pad_left 1 -pad_right 1
+global_placement -incremental -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 foreach inst $receivers {
   $inst setPlacementStatus PLACED
 }

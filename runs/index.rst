@@ -167,3 +167,14 @@ SS and FF after the tree.
        shorts
      - 202,872 cells at synthesis, 237,157 in the final database
      - *Sign-off run on the routed bus-port layout*
+   * - timing-driven re-placement, setup repair after the tree
+     - synthesis and floorplan of commit 9a07fa2, flow of this record
+     - placement, clock tree, setup and hold repair, global route
+     - -76.2 (global routes, after repair)
+     - -1.33
+     - -19.3 ps on the global routes (+4.6 ps after hold repair, 4,210
+       hold buffers)
+     - 0
+     - not run
+     - 202,872 cells at synthesis, 1,640 balancing buffers
+     - *Timing-driven re-placement and setup repair after the tree*
