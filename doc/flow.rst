@@ -442,8 +442,8 @@ costs about 110 ps of setup at SS (mostly clock-gate enables, whose gates are
 clocked ahead of the registers that launch them) and the hold repair may give
 up setup. On the rebuild of this flow the setup repair met its margin in 209
 moves. The hold repair keeps that slack: allowed to give it up, it took
-setup back to -51.4 ps with 14,046 buffers, against +9.5 ps and 4,210
-buffers, with the same worst hold slack.
+setup back to -51.4 ps, against +9.5 ps, with the same 14,046 delay cells and
+the same worst hold slack.
 
 Routing and final views
 -----------------------

@@ -46,8 +46,8 @@ report_tns
 # them and still left hold at -29.6 ps (RSZ-0064); a second round on the
 # legalized placement takes the endpoints that the first one left. The repair
 # keeps the setup slack that the repair above won: allowed to give it up, it
-# inserted 14,046 buffers and left setup at -51.4 ps, against 4,210 and
-# +9.5 ps, with hold at +4.6 ps both ways.
+# left setup at -51.4 ps, against +9.5 ps, with as many delay cells and hold at
+# +4.6 ps both ways.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R \
   */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 10

@@ -172,8 +172,8 @@ SS and FF after the tree.
      - placement, clock tree, setup and hold repair, global route
      - -76.2 (global routes, after repair)
      - -1.33
-     - -19.3 ps on the global routes (+4.6 ps after hold repair, 4,210
-       hold buffers)
+     - -19.3 ps on the global routes (+4.6 ps after hold repair, 14,046
+       hold cells)
      - 0
      - not run
      - 202,872 cells at synthesis, 1,640 balancing buffers

@@ -49,10 +49,10 @@ Results
      - -204.7 ps, TNS -24.9 ns, hold +7.5 ps
      - -51.4 ps, TNS -0.13 ns, hold +4.6 ps
      - +9.5 ps, TNS 0, hold +4.6 ps
-   * - hold buffers
-     - 16,883 + 367
-     - 13,698 + 348
-     - 3,856 + 354
+   * - hold cells in the database
+     - 17,250 (reported)
+     - 14,046 (13,996 HB4xp67)
+     - 14,046 (13,996 HB4xp67)
    * - global route, first pass overflow cleared in
      - 13 rounds
      - 10 rounds
@@ -68,9 +68,11 @@ Results
 
 The setup repair after the tree met its 10 ps margin at every endpoint. The
 hold repair that follows ran first with ``-allow_setup_violations``, as in
-the flow before, and took 61.5 ps of setup back with 14,046 buffers. Without
-that option it kept the setup slack, with 4,210 buffers and the same worst
-hold slack. That stage and the global route after it were run as trials from
+the flow before, and took 61.5 ps of setup back. Without that option it
+kept the setup slack, with the same worst hold slack and as many delay cells
+(14,046 in each database; the repair's own summary line reported 3,856 + 354
+inserted in the second run, which a count of the database does not bear out).
+That stage and the global route after it were run as trials from
 copies of the two stage scripts that differed only in their file paths, and
 their databases were then taken as the stages' outputs of the flow with
 the option removed (commit of this record). On the global routes it leaves
