@@ -154,12 +154,27 @@ flattened into it. The netlist is flattened at the end, after every mapped
 cell has been given a name, so that the layout still shows the unit of every
 cell.
 
-Adders use Kogge-Stone carry chains in place of Yosys's ripple default. Flops
-are mapped to ``DFFHQNx1`` to ``x3`` from the LVT library. ``DFFHQx4`` is kept
+Adders use Kogge-Stone carry chains in place of Yosys's ripple default. State
+machines keep the encoding of the RTL (``synth -nofsm``). Yosys would
+otherwise recode ten state registers (the packet writer, the SST framer and,
+in each engine, the three substream sequencers and the chunk builder) to
+one-hot, and the sign-off comparison with the RTL then pairs neither them
+nor much of the logic that they feed. The RTL encoding costs about 1,400
+cells (0.7%).
+
+Flops are mapped to ``DFFHQNx1`` to ``x3`` from the LVT library. ``DFFHQx4`` is kept
 out because it has no scan twin, and so are the other scan, latch and
 clock-gate cells and the weak ``xp`` sizes. Each flop is named after the
 register bit that it holds, so that the synchronizer stages can be found in
-the layout.
+the layout. The name is that of the register itself (``b_entry[0]``), not
+that of a wire that only copies it (``b_advance[0]``) or of a unit port that
+it drives. Yosys keeps the register's own wire on a flop output through its
+normal cleanups, but a purge of unused wires names the net after its
+alphabetically first wire, so ``flow/synth.tcl`` purges only after the flops
+are named. Where synthesis merges two registers that always hold the same
+value, the flop keeps the name of the one that survives (the second slot of
+``prev_final`` is held by flops named ``u_color_history.c_front`` and
+``u_color_history.s3_front``).
 
 The netlist keeps the bus ports of the RTL (``usb4_tx_data[63:0]``,
 ``scan_in[15:0]``), so the testbenches and the sign-off simulations

@@ -27,12 +27,18 @@ hierarchy -top $design
 
 # Map to generic gates
 # Kogge-Stone carry chains replace the ripple default for the 850 MHz adders.
-synth -top $design -noabc -extra-map +/choices/kogge-stone.v
-opt -purge
+# State machines keep the RTL's encoding, because the sign-off comparison with
+# the RTL loses one-hot recoded state registers and every register they feed.
+synth -top $design -noabc -nofsm -extra-map +/choices/kogge-stone.v
+opt
 
 # Name each flop after the register bit it holds
+# Cleanups keep a register's own wire on the flop output, but a purge names
+# the net after its alphabetically first wire (b_advance for b_entry), so
+# unused wires are purged only after the flops are named.
 splitnets
 yosys rename -wire {t:$_*DFF*}
+opt_clean -purge
 
 # Map flops
 set dont_use_args {}
