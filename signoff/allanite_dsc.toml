@@ -56,7 +56,7 @@ reason = "each reset pin feeds a three-flop synchronizer in its own domain and i
 
 [[crossing]]
 scheme = "qualified"
-from = ["g_lane[*].u_lane_rx.u_elastic_buffer.entries"]
+from = ["g_lane[*].u_lane_rx.u_elastic_buffer.g_entry[*].entry_data"]
 to = ["g_lane[*].u_lane_rx.sym_data", "g_lane[*].u_lane_rx.sym_error"]
 reason = "elastic buffer words, read into the core only while the synchronized write pointer differs from the read pointer"
 
@@ -68,7 +68,7 @@ reason = "stored parameter set and slice count, held still while COMMIT is set a
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.fetch_addr"]
+from = ["u_reg_port.u_cfg.fetch_addr"]
 to = ["u_reg_port.u_core.addr_core"]
 reason = "core register number, held still by the cfg side and taken once the fetch request toggle has crossed"
 

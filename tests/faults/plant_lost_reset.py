@@ -12,7 +12,7 @@ with open(source) as netlist:
     text = netlist.read()
 
 # Feed the reg_irq flop from its own output, so it holds its power-up X
-pattern = re.compile(r"(DFFHQNx\d_ASAP7_75t_\w+\s+\\u_reg_port\.reg_irq\S*\s*\(\s*\.CLK\([^)]*\),\s*\.D\()([^)]*)(\),\s*\.QN\()([^)]*)(\))")
+pattern = re.compile(r"(DFFHQNx\d_ASAP7_75t_\w+\s+\\u_reg_port\.(?:u_cfg\.)?reg_irq\S*\s*\(\s*\.CLK\([^)]*\),\s*\.D\()([^)]*)(\),\s*\.QN\()([^)]*)(\))")
 match = pattern.search(text)
 if not match:
     print(f"fault: no reg_irq flop in {source}")
