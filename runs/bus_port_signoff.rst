@@ -143,9 +143,10 @@ of wire, cell area 36,394 um2).
 Own scripts
 -----------
 
-``make own-checks`` ran on the same views (the copy inside ``make signoff``
-follows the command; its figures equal those of a run of the same target
-started beside the command at 10:05 UTC).
+``make own-checks`` ran inside ``make signoff`` after the command, on the same
+views, and ended at 11:04 UTC (3 h 21 min for the whole target). A run of
+the same target started beside the command at 10:05 UTC gave the same
+figures.
 
 .. list-table:: Own scripts on the final views
    :header-rows: 1

@@ -178,3 +178,14 @@ SS and FF after the tree.
      - not run
      - 202,872 cells at synthesis, 1,640 balancing buffers
      - *Timing-driven re-placement and setup repair after the tree*
+   * - one tie cell per tie load, with the timing-driven flow
+     - synthesis and floorplan of commit 9a07fa2, flow of commit c430d52
+     - placement, clock tree, setup and hold repair, global route
+     - -15.2 (global routes, after repair)
+     - -0.10
+     - -39.5 ps on the global routes (+5.9 ps after hold repair)
+     - 0
+     - not run
+     - 202,872 cells at synthesis, 167 tie cells
+     - *Timing-driven re-placement and setup repair after the tree*, section
+       One tie cell per tie load

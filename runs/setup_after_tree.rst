@@ -84,6 +84,40 @@ earlier than the register that launches its enable. On the global routes the
 repair's last worst endpoint is a register of engine 1's group maximum
 (``group_largest``).
 
+One tie cell per tie load
+-------------------------
+
+The sign-off run on the routed bus-port layout found one tie cell driving
+eight engine registers' D pins across the die (*Sign-off run on the routed
+bus-port layout*). Placement now runs ``repair_tie_fanout`` ahead of
+``remove_buffers``, which put 167 TIELO cells in place of the 8 of synthesis.
+The flow was run again from global placement with that change and the two
+above:
+
+.. list-table:: With one tie cell per tie load
+   :header-rows: 1
+
+   * - Point
+     - Setup and hold
+   * - after the incremental placement round the receivers
+     - -76.6 ps
+   * - after detailed placement
+     - -6.0 ps
+   * - with the tree, before repair
+     - -107.5 ps, TNS -1.39 ns, hold -68.8 ps
+   * - after the setup and hold repairs
+     - +9.8 ps, hold +5.9 ps
+   * - global routes, before repair
+     - -138.4 ps, TNS -13.1 ns, hold -38.3 ps
+   * - global routes, after repair
+     - -15.2 ps, TNS -0.10 ns, hold -39.5 ps
+
+No overflow after 10 congestion rounds, 37.9% of the resources used. Part of
+the gain over the run above is the repair's spread from run to run, which
+these two runs do not separate. This database was not routed in detail
+either: the synthesis changed after it (the RTL's state encoding and the
+registers' own names), so the next layout starts from a new netlist.
+
 Stage times at 8 threads, shared with the sign-off run: global placement
 18.9 min, detailed placement 9.6 min, tree 15.3 min, repair after the tree
 14.0 min, global route 13.1 min.
@@ -91,6 +125,6 @@ Stage times at 8 threads, shared with the sign-off run: global placement
 Not done
 --------
 
-This database has not been routed in detail. The sign-off figures of this
+Neither database has been routed in detail. The sign-off figures of this
 working time (*Sign-off run on the routed bus-port layout*) come from the
 flow of commit a31d1b0, not from this one.
