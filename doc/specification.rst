@@ -420,9 +420,11 @@ Status
 ------
 
 The RTL is frozen at commit e419fc7, whose RTL is unchanged since commit
-810a092. Synthesis of the frozen RTL (``make synth``) gives 202,872 cells, and
+810a092. Synthesis of the frozen RTL (``make synth``) gave 202,872 cells, and
 the floorplan (``make floorplan``) sizes the block from it at 52% starting
-utilization and 5:1.
+utilization and 5:1. The synthesis of commit 8bd4c3f, which keeps the RTL's
+state encoding, gives 204,334 cells and 49,091 um2 of cells and macros, and
+the floorplan gives it the same die at 52.0%.
 
 .. list-table:: Outline from the frozen netlist
    :header-rows: 1
