@@ -31,7 +31,7 @@ reason = "scan flops replace the functional flops after the floorplan and the ch
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane[*].u_lane_rx.u_elastic_buffer.g_write_pointer_sync[*].u_sync.d", "g_lane[*].u_lane_rx.u_elastic_buffer.g_read_pointer_sync[*].u_sync.d"]
+from = ["g_lane[*].u_lane_rx.u_elastic_buffer.write_gray", "g_lane[*].u_lane_rx.u_elastic_buffer.read_gray", "g_lane[*].u_lane_rx.u_elastic_buffer.read_bin[4]"]
 stages = 2
 reason = "Gray write and read pointers of each elastic buffer, one flop straight into a two-stage sync_bit per bit"
 
@@ -43,7 +43,7 @@ reason = "overflow toggle of each elastic buffer, turned into one pulse in the c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.commit_req", "u_reg_port.commit_ack", "u_reg_port.fetch_req", "u_reg_port.fetch_ack"]
+from = ["u_reg_port.u_cfg.commit_req", "u_reg_port.u_core.commit_ack", "u_reg_port.u_cfg.fetch_req", "u_reg_port.u_core.fetch_ack"]
 stages = 3
 reason = "request and acknowledge toggles of the commit and fetch handshakes between the register port and the core"
 
@@ -57,12 +57,12 @@ reason = "each reset pin feeds a three-flop synchronizer in its own domain and i
 [[crossing]]
 scheme = "qualified"
 from = ["g_lane[*].u_lane_rx.u_elastic_buffer.g_entry[*].entry_data"]
-to = ["g_lane[*].u_lane_rx.sym_data", "g_lane[*].u_lane_rx.sym_error"]
+to = ["g_lane[*].u_lane_rx.u_elastic_buffer.read_data"]
 reason = "elastic buffer words, read into the core only while the synchronized write pointer differs from the read pointer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.u_cfg.g_pps_word[*].value", "u_reg_port.set_slices"]
+from = ["u_reg_port.u_cfg.g_pps_word[*].value", "u_reg_port.u_cfg.set_slices"]
 to = ["u_reg_port.u_core.active_set_n", "u_reg_port.u_core.active_slices", "u_reg_port.u_core.slices_nonzero"]
 reason = "stored parameter set and slice count, held still while COMMIT is set and copied at a frame start once the commit toggle has crossed"
 
@@ -74,7 +74,7 @@ reason = "core register number, held still by the cfg side and taken once the fe
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.fetch_events", "u_reg_port.fetch_code_errors", "u_reg_port.fetch_data"]
+from = ["u_reg_port.u_core.fetch_events", "u_reg_port.u_core.fetch_code_errors", "u_reg_port.u_core.fetch_data"]
 to = ["u_reg_port.u_cfg.events_capture", "u_reg_port.u_cfg.code_capture", "u_reg_port.u_cfg.data_capture"]
 reason = "fetched core words, held still by the core and captured behind a clock gate that the crossed acknowledge toggle closes"
 
