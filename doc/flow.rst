@@ -393,7 +393,10 @@ shift test must load and compare every other flop inverted.
 Placement
 ---------
 
-``flow/place.tcl`` removes the synthesis buffers, buffers every port and runs
+``flow/place.tcl`` first gives every load of a tie cell its own tie cell,
+because synthesis leaves one per constant and unit, and one of them drove
+eight engine registers across the die with 2.76 ns of slew at sign-off. It
+then removes the synthesis buffers, buffers every port and runs
 timing-driven global placement at a target density of 0.60 with one site of
 padding on each side of a cell. The density leaves room for the hold buffers
 that the SRAM pins need after the clock tree, about five per input.
