@@ -189,3 +189,13 @@ SS and FF after the tree.
      - 202,872 cells at synthesis, 167 tie cells
      - *Timing-driven re-placement and setup repair after the tree*, section
        One tie cell per tie load
+   * - register names and state encoding
+     - commit 8bd4c3f
+     - synthesis; rtl check and gate simulation on the synthesized netlist
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 204,334 cells at synthesis
+     - *Register names and state encoding in synthesis*

@@ -39,8 +39,9 @@ netlist, setup is then -15.2 ps with TNS -0.10 ns and hold -39.5 ps, against
 -103.3 ps, -30.1 ns and -59.1 ps before (*Timing-driven re-placement and
 setup repair after the tree*). Synthesis now also keeps the RTL's state
 encoding and names each flop after its own register, which brings the rtl
-check from 2,811 differing registers to 177 on the synthesized netlist. The
-new netlist has not yet been through the layout.
+check from 2,811 differing registers to 177 on the synthesized netlist, and
+every bench run passes on it in gate simulation (*Register names and state
+encoding in synthesis*). The new netlist has not yet been through the layout.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
