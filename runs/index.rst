@@ -190,12 +190,13 @@ SS and FF after the tree.
      - *Timing-driven re-placement and setup repair after the tree*, section
        One tie cell per tie load
    * - register names and state encoding
-     - commit 8bd4c3f
-     - synthesis; rtl check and gate simulation on the synthesized netlist
-     - not run
-     - not run
-     - not run
-     - not run
+     - commit 8bd4c3f, flow of a11773f
+     - synthesis (rtl check and gate simulation on the netlist), placement,
+       clock tree, repairs, global route, CI placement checks
+     - -24.3 (global routes, after repair)
+     - -0.51
+     - -17.5 ps on the global routes (+5.0 ps after hold repair)
+     - 0
      - not run
      - 204,334 cells at synthesis
      - *Register names and state encoding in synthesis*

@@ -68,6 +68,40 @@ crossing pattern was checked to match flops of the new netlist by name.
 
 The gate simulation of every bench run passes on the new synthesized
 netlist (``signoff run --only gatesim``, 12 of 13 items; the final netlist
-does not exist yet). The new netlist has not yet been placed and timed in a
-recorded run, and the crossings and rtl checks have not run on a layout of
-it.
+does not exist yet).
+
+Placement and global route
+--------------------------
+
+The new netlist then went through ``make grt`` with the present flow
+(commit a11773f, 8 threads), and through the placement checks that CI runs.
+
+.. list-table:: New netlist to the global routes (SS and FF)
+   :header-rows: 1
+
+   * - Point
+     - Figures
+   * - after the incremental placement round the receivers
+     - +46.9 ps (estimate)
+   * - after detailed placement
+     - +13.5 ps
+   * - with the tree, before repair
+     - -115.7 ps, TNS -0.54 ns, hold -66.2 ps (1,326 balancing buffers)
+   * - after the setup and hold repairs
+     - +11.4 ps, hold +5.0 ps
+   * - global routes, before repair
+     - -153.9 ps, TNS -6.61 ns, hold -15.3 ps
+   * - global routes, after repair
+     - -24.3 ps, TNS -0.51 ns, hold -17.5 ps
+   * - global route
+     - no overflow after 10 congestion rounds, 36.9% of the resources
+
+``make check-place`` passes, ``make check-floorplan`` meets every floorplan
+and scan target (16 chains, 43,632 scan flops) and catches its 3 faults, and
+``signoff run --early`` on the placed database passes its 4 checks (the lock
+is not applicable from that side checkout). Stage times: synthesis 7.5 min,
+global placement 16.9 min, detailed placement 8.6 min, tree 13.3 min, repair
+after the tree 14.4 min, global route 15.3 min.
+
+This database has not been routed in detail, and the crossings and rtl
+checks have not run on a layout of the new netlist.

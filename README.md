@@ -41,7 +41,10 @@ setup repair after the tree*). Synthesis now also keeps the RTL's state
 encoding and names each flop after its own register, which brings the rtl
 check from 2,811 differing registers to 177 on the synthesized netlist, and
 every bench run passes on it in gate simulation (*Register names and state
-encoding in synthesis*). The new netlist has not yet been through the layout.
+encoding in synthesis*). The new netlist reaches the global routes of the
+present flow without overflow at setup -24.3 ps, TNS -0.51 ns and hold
+-17.5 ps, and passes the placement checks that CI runs; it has not been
+routed in detail.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -50,8 +53,8 @@ encoding in synthesis*). The new netlist has not yet been through the layout.
 | Testbench | every run passes | 12 of 12 runs pass, on the RTL and on both netlists | `make signoff`, commit fe85170 | met |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 16 of 20 | `make signoff`, commit fe85170 | met |
 | Coverage | 90% of lines and branches | 99.2% lines, 98.4% branches | `signoff --only coverage`, commit 1f190f3; passes in `make signoff`, commit fe85170 | met |
-| Setup at SS, 5% OCV, 850 MHz | WNS 0 at sign-off | -158.8 ps at SS in func, 742 of 89,594 endpoints (bus-port layout); -15.2 ps, TNS -0.10 ns on the global routes of the timing-driven flow (netlist of commit 9a07fa2) | `make signoff`, commit fe85170; `make grt` on the timing-driven flow | open |
-| Hold at SS and FF | 0 | -39.5 ps (SS), -61.2 ps (FF, 1,416 endpoints) at sign-off; -39.5 ps on the global routes of the timing-driven flow | same runs | open |
+| Setup at SS, 5% OCV, 850 MHz | WNS 0 at sign-off | -158.8 ps at SS in func, 742 of 89,594 endpoints (bus-port layout); -24.3 ps, TNS -0.51 ns on the global routes of the present flow and synthesis | `make signoff`, commit fe85170; `make grt`, commit a11773f | open |
+| Hold at SS and FF | 0 | -39.5 ps (SS), -61.2 ps (FF, 1,416 endpoints) at sign-off; -17.5 ps on the global routes of the present flow and synthesis | same runs | open |
 | Cells | about 50,000 (locked plan: 100,000, at most 1.5 times for sign-off) | 202,872 at synthesis (298,781 before the area pass) | `make synth`, commit 810a092 | open |
 | Outline | 5:1, 52% starting utilization | 696.6 x 139.3 um die (97,050 um2), 51.9% at the floorplan of the frozen netlist | `make floorplan`, commit e419fc7 | met, but taller than planned |
 | Pins on their edges, lanes in PHY order in their quarters | | met | `make check-floorplan`, commit 1f190f3 | met |
@@ -60,7 +63,7 @@ encoding in synthesis*). The new netlist has not yet been through the layout.
 | Core clock tree | skew 80 ps, insertion 350 ps | 137.1 ps skew, 555.7 ps at SS; 104.0 ps, 388.3 ps at FF (extracted wires of the unfinished route) | `make signoff`, commit fe85170 | open |
 | Lane clock trees | skew 80 ps, insertion 350 ps | at most 27.6 ps skew and 186.6 ps at SS; within limits at FF | same run | met |
 | Gray pointer buses | 700 ps, 150 ps skew | worst 170.2 ps, skew 72.3 ps at SS; 84.7 ps, 32.7 ps at FF | same run | met |
-| Global route | no overflow | no overflow, 37.9% of resources, after 10 congestion rounds (timing-driven flow) | `make grt`, timing-driven flow | met |
+| Global route | no overflow | no overflow, 36.9% of resources, after 10 congestion rounds (present flow and synthesis) | `make grt`, commit a11773f | met |
 | Detailed route, DRC, LVS, antennas | clean | 76,090 violations after the first iteration (the stage stops there); DRC: 14 rules broken beyond a stock block's in 196 of 980 windows; LVS: 3,588 shorts, one of them VDD to VSS | `make signoff`, commit fe85170 | open |
 | Gate simulation of every bench run | pass | pass on the synthesized and the final netlist | same run | met |
 | Power at TT, workload | reported | 267.4 mW (207.4 mW of standard cells, 2 mW for each SRAM) | same run | reported |
@@ -73,8 +76,8 @@ The layout figures above come from the routed bus-port layout (stage scripts
 of commit a31d1b0) and from `make signoff` on it at commit fe85170; the
 global-route figures of the timing-driven flow come from the rebuilds
 described in *Timing-driven re-placement and setup repair after the tree*,
-on the netlist of commit 9a07fa2. The present synthesis (commit 8bd4c3f) has
-not been placed yet in a recorded run. The open
+on the netlist of commit 9a07fa2, and from *Register names and state
+encoding in synthesis* for the present synthesis (commit 8bd4c3f). The open
 misses are listed in `signoff/pending`, and `runs/` records each run with its
 figures. The main open work: a detailed route that runs past its first
 iteration (an iteration takes about 40 minutes and all of the machine's
