@@ -43,13 +43,17 @@ puts "cts: [llength $sram_pins] SRAM clock pins taken off their nets"
 # dummy loads are left out, since the platform has no layout for them. The
 # tree cells are SLVT, about 15% faster than LVT at SS, because the core tree
 # spans the whole strip. Long wires are buffered inside the builder, so that
-# its latency balancing sees those buffers. Tree buffers stand 100 um apart
-# and none is put at a branch point, which takes the core register tree from
-# 12 builder levels to 6.
+# its latency balancing sees those buffers. The builder's own distance
+# between buffers is kept: with buffers 100 um apart the core register tree
+# had half the levels and 378-439 ps at SS on placement estimates, but on the
+# global routes its level-4 nets ran about 250 um to the next level, through
+# 16 loads, and took 120 to 150 ps of wire delay each; the core tree's latest
+# register then read 604 ps at SS against 461 ps on the estimates, and the
+# global routes ended at -88.3 ps of setup and -126.1 ps of hold (runs, Global
+# route timing of the 100 um tree).
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $tree_buffers \
-  -sink_clustering_enable -distance_between_buffers 100 \
-  -apply_ndr root_only -dont_use_dummy_load -repair_clock_nets
+  -sink_clustering_enable -apply_ndr root_only -dont_use_dummy_load -repair_clock_nets
 
 # Join each SRAM to its nearest leaf
 # The leaves of a tree are the nets behind its buffers that drive register
