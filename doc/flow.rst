@@ -469,11 +469,14 @@ far from their registers. It then builds every tree in SLVT cells, with
 ``BUFx16f`` at the root and ``BUFx4``, ``BUFx8`` and ``BUFx12f`` below, with
 sink clustering and with long wires buffered inside the builder, and estimates
 clock wires on M5, whose resistance is a third of the platform's default
-estimate. The builder puts a buffer only every 100 um of tree wire and none
-at a branch point, so a free core register is 7 cells from the port before
-the balancing, against 13 with the builder's own spacing. That takes 37 ps from the core
-insertion at SS, although each level then drives its whole subtree and costs
-up to 66 ps (*Core clock tree levels and clock gates* in ``runs/``). SLVT is
+estimate. The builder keeps its own spacing of tree buffers. With a buffer
+only every 100 um of tree wire a free core register was 7 cells from the
+port instead of 13, and the insertion at SS 37 ps shorter on placement
+estimates (*Core clock tree levels and clock gates* in ``runs/``), but each
+level-4 net then ran 160 to 330 um through 16 loads, and on the global routes
+those wires took two to three times their estimates: the latest register
+read 604 ps at SS, and setup and hold on the global routes fell to -88.3 ps
+and -126.1 ps (*Global route timing of the 100 um tree*). SLVT is
 about 15% faster than LVT at SS, which matters on a tree across the whole
 strip. Each SRAM then joins the register leaf whose driver is nearest to its
 clock pin. The port net, the root buffer's
@@ -489,8 +492,7 @@ the trees once more. The sinks of each tree are grouped under the cell that
 drives their leaf buffer, and each group is delayed at that cell's input by
 ``BUFx2`` cells (16 to 22 ps each at SS) until its mean arrival meets the
 latest group of its clock, in up to four rounds with the clocks propagated.
-On the rebuild of commit e419fc7 this added 1,687 cells, and with 100 um
-between tree buffers 1,570 on the placement of commit 09707bb.
+On the rebuild of commit e419fc7 this added 1,687 cells.
 
 ``flow/cts_repair.tcl`` reads the SDC again with ``::clock_tree_built`` set,
 so that the port budgets follow the built tree's mean arrival, and repairs
@@ -561,7 +563,8 @@ that trial at SS:
 The trial measured 380 to 413 ps for the mean free register of each tap, and
 the builder's tree from the pin gave 411 to 477 ps with the builder's own
 buffer spacing and 378 to 439 ps with 100 um between buffers. None meets
-350 ps on these estimates. The budget closes only if the levels below the
+350 ps on these estimates, and the long branched nets of the last came out
+much slower on the global routes. The budget closes only if the levels below the
 trunk cost under about 100 ps, one level fewer than the builder
 used below taps of 3,400 to 7,500 registers, or if the trunk's wires are
 faster than the estimate. On M6 and M7 at double width the trunk has about a

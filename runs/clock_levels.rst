@@ -268,3 +268,12 @@ levels would need the check to estimate them the same way, so it was not
 tried. The unbalanced variants were not balanced and their FF figures were
 not all measured. The gate clones were not run through the scan shift or
 the four-state simulation.
+
+On the global routes
+--------------------
+
+The tree with buffers 100 um apart was taken through the repairs and the
+global routes of the present netlist, where its long level-4 nets read two
+to three times their estimated wire delay and the block ended at -88.3 ps of
+setup and -126.1 ps of hold. The flow has gone back to the builder's own
+spacing (*Global route timing of the 100 um tree*).

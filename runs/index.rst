@@ -215,6 +215,13 @@ SS and FF after the tree.
      - synthesis and placement of the present flow (commit 09707bb), tree of
        commit 1b84a32
      - clock tree only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 5,265 core tree cells (5,884 in the present flow)
+     - *Core clock trunk trial*
    * - register pairing and high-fanout flags
      - commit 894c592 (RTL and synthesis)
      - synthesis, bench, unit benches, mutants (rtl check stopped before its
@@ -224,8 +231,8 @@ SS and FF after the tree.
      - not run
      - not run
      - not run
-     - 5,265 core tree cells (5,884 in the present flow)
-     - *Core clock trunk trial*
+     - 205,791 cells at synthesis
+     - *Register pairing and high-fanout flags*
    * - hand-off views and Gray-bus report
      - the routed bus-port layout above; ``make gray-report`` and ``make
        views`` at commit 18ff760
@@ -237,8 +244,6 @@ SS and FF after the tree.
      - not run
      - 202,872 cells at synthesis
      - *Hand-off views and Gray-bus report on the routed bus-port layout*
-     - 205,791 cells at synthesis
-     - *Register pairing and high-fanout flags*
    * - CI time, serial and parallel
      - commits 09707bb and 54e5932
      - detailed placement, CI placement checks, early sign-off checks
@@ -271,3 +276,23 @@ SS and FF after the tree.
        second)
      - 1,683,043 um of wire
      - *Route load*, section Route of the re-ordered netlist
+   * - present netlist, tree buffers 100 um apart
+     - commit e2cb3b8 (netlist of ``make synth`` there)
+     - clock tree, repairs, global route with 50 setup moves
+     - -88.3 (global routes)
+     - -1.69
+     - -126.1 ps (FF)
+     - 0 (26.2%)
+     - not run
+     - 226,229 cells placed
+     - *Global route timing of the 100 um tree*
+   * - present netlist, builder's distance between tree buffers
+     - same netlist, flow of commit 49435e4
+     - clock tree, repairs, global route with 50 setup moves
+     - -13.9 (global routes)
+     - -0.06
+     - -49.3 ps (FF)
+     - 0 (26.4%)
+     - not run
+     - 226,498 cells placed
+     - *Global route timing of the 100 um tree*, section Result
