@@ -34,20 +34,31 @@ report_tns -min
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 
-# Repair hold without giving up setup
-# The global router follows every change from here on, so each net that the
-# repair touches gets a global route, and its estimate, at once. The margin is
-# 5 ps, half that after the tree, because only the changed nets are estimates
-# here. The repair takes its hold buffers only from the least leaky flavour,
-# RVT here, so the RVT hold buffers are freed for this repair: with only the
-# LVT ones free it took BUFx2_ASAP7_75t_R throughout.
+# Follow every change with the global router
+# Each net that a repair touches gets a global route, and its estimate, at
+# once.
 global_route -start_incremental
+
+# Repair slew, capacitance and fanout
+# The chains re-ordered by leaf after the tree have hops across leaf groups,
+# and no repair follows the re-stitch before routing. On the global routes of
+# commit 49435e4, 771 pins were over the 320 ps slew limit, scan inputs up to
+# 1.55 ns, and two flop outputs over their capacitance limit.
+report_check_types -max_slew -max_capacitance -max_fanout
+repair_design -slew_margin 10 -cap_margin 10
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# Repair hold without giving up setup
+# The margin is 5 ps, half that after the tree, because only the changed nets
+# are estimates here. The repair takes its hold buffers only from the least
+# leaky flavour, RVT here, so the RVT hold buffers are freed for this repair:
+# with only the LVT ones free it took BUFx2_ASAP7_75t_R throughout.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R \
   */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 5
 set_dont_use $dont_use_cells
 
-# Legalize the hold buffers
+# Legalize the new cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/eco_hold_congestion.rpt -verbose
 
