@@ -21,7 +21,7 @@ COMMON := flow/common.tcl flow/macros.tcl
 PLACE_SDC := constraints/func.sdc constraints/shift.sdc
 
 .PHONY: test bench model-test unit-test synth floorplan scan_replace pdn global_place scan_stitch place report \
-  cts grt route_initial route eco final gds own-checks gray-report views signoff \
+  cts grt route_initial route route-picture eco final gds own-checks gray-report views signoff \
   check check-place check-floorplan ci-place early clean_flow FORCE
 
 # Tests
@@ -193,6 +193,15 @@ $(REPORTS)/place_report.txt $(REPORTS)/placed.def &: $(STAMPS)/report.sha $(RESU
 
 $(REPORTS)/placed.png: $(REPORTS)/placed.def
 	klayout -zz -rd DEF=$(REPORTS)/placed.def -rd PNG=$@ -r scripts/layout_image.py
+
+# Routed layout picture
+# Signal wires on M4 to M6 in grey, the macros in blue and the clock wires
+# from M4 up in red.
+route-picture: $(REPORTS)/routed.png
+
+$(REPORTS)/routed.png: $(RESULTS)/route.odb scripts/route_image.py
+	ROUTE_DB=$(RESULTS)/route.odb ROUTE_DEF=$(REPORTS)/route.def $(OPENROAD) scripts/route_def.tcl
+	klayout -zz -rd DEF=$(REPORTS)/route.def -rd PNG=$@ -r scripts/route_image.py
 
 # Checks of the placed design
 # check-place fails on an unconstrained endpoint, a constraint that matches

@@ -28,37 +28,23 @@ electrical, clocks, slack and the core clock tree missed on a route that had
 stopped after its first iteration. Every miss is in `signoff/pending` with its
 figure.
 
-The detailed route now comes close to clean on this machine. With the scan
-chains ordered by clock-tree leaf after the tree (3,857 hold buffers against
-13,015), the netlist of commit 8bd4c3f reached the global routes at setup -9.9
-ps, TNS -0.03 ns and hold -11.9 ps without overflow, and the detailed route,
-now two budgeted stages driven one iteration at a time, went from 69,425
-violations after its first iteration to 7,732 after its second (117 minutes for
-the first stage), then to 176 after one repair iteration of the second stage
-(110 minutes, budget of 70 minutes for its repair steps) (*Route load* in
-`runs/`, flow of commit 9419ba8). Its memory peaks at 45.9 GB resident with up
-to 18 GB more in swap, so the machine still needs swap space beside it. That
-route is of the netlist before the latest synthesis changes and is not taken on
-to the final views.
+The present netlist and flow (commit 49435e4, build of `make route` there)
+reach the global routes at setup -13.9 ps, TNS -0.06 ns and hold -49.3 ps
+without overflow (26.4% of resources). Synthesis keeps every register bit in a
+flop of its own, the floorplan holds the outline set at RTL freeze (52.4%
+starting utilization for 205,884 cells), each lane's reset synchronizers are
+placed with its receiver, each lane data input gets delay cells sized from its
+capture budget, and the scan chains are re-ordered by clock-tree leaf after
+the tree. A core tree with buffers 100 um apart, tried before this run, gave
+-88.3 ps and -126.1 ps there, because its long branched nets came out two to
+three times slower than their estimates; the flow keeps the builder's own
+spacing (*Global route timing of the 100 um tree* in `runs/`). On that
+netlist, with the global-routed database in place of the final one, the
+equivalence and gate-simulation checks pass and the rtl check reports 38 of
+44,605 registers, all through flops that synthesis keeps unread or merges, with
+no functional difference (`signoff/pending`, rtl).
 
-Since then, main holds the next netlist and flow, which have run through the
-global routes (build of commit e2cb3b8): synthesis keeps every register bit in
-a flop of its own and no longer widens memories, since the rtl check's 177
-differences came through registers that Yosys had merged with equal ones
-(*Register pairing and high-fanout flags*); the floorplan holds the outline set
-at RTL freeze (52.4% starting utilization for 205,884 cells); each lane's reset
-synchronizers are placed with its receiver; each lane data input gets delay
-cells sized from its capture budget; and the core tree's buffers stand 100 um
-apart, which takes its insertion at the tree stage from 411-477 ps to 378-439
-ps at SS (*Core clock tree levels and clock gates*). On the global routes it
-gave setup -88.3 ps, TNS -1.69 ns and hold -126.1 ps without overflow (26.2% of
-resources; `make grt` at commit e2cb3b8), much worse than the -9.9 ps, -0.03 ns
-and -11.9 ps of the previous netlist and flow, although setup was +3.1 ps and
-hold +6.4 ps after the repairs on placement estimates. The paths have not been
-read yet; the tree buffers 100 um apart, judged so far only on placement
-estimates, and the 956 flops that synthesis now keeps apart are the first
-candidates. The rtl, equivalence and gate-simulation checks have not yet run on
-this netlist, and none of it has been routed.
+ROUTE_STATUS
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -67,8 +53,8 @@ this netlist, and none of it has been routed.
 | Testbench | every run passes | 12 of 12 runs pass, on the RTL and on both netlists | `make signoff`, commit fe85170 | met |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 16 of 20 | `make signoff`, commit fe85170 | met |
 | Coverage | 90% of lines and branches | 99.2% lines, 98.4% branches | `signoff --only coverage`, commit 1f190f3; passes in `make signoff`, commit fe85170 | met |
-| Setup at SS, 5% OCV, 850 MHz | WNS 0 at sign-off | -158.8 ps at SS in func, 742 of 89,594 endpoints (bus-port layout); -9.9 ps, TNS -0.03 ns on the global routes with the chains ordered by leaf (netlist of commit 8bd4c3f); -88.3 ps, TNS -1.69 ns on the global routes of the present netlist and flow | `make signoff`, commit fe85170; `make grt`, commits 90d3ea1 and e2cb3b8 | open |
-| Hold at SS and FF | 0 | -39.5 ps (SS), -61.2 ps (FF, 1,416 endpoints) at sign-off; -11.9 ps and -126.1 ps on the global routes of the same two runs | same runs | open |
+| Setup at SS, 5% OCV, 850 MHz | WNS 0 at sign-off | -158.8 ps at SS in func, 742 of 89,594 endpoints (bus-port layout); -13.9 ps, TNS -0.06 ns on the global routes of the present netlist and flow (five clock-gate enables) | `make signoff`, commit fe85170; `make grt`, commit 49435e4 | open |
+| Hold at SS and FF | 0 | -39.5 ps (SS), -61.2 ps (FF, 1,416 endpoints) at sign-off; -49.3 ps at FF on the global routes of the present netlist and flow | same runs | open |
 | Cells | planned size corrected to about 205,000 at synthesis (two engines of about 90,000 each; the requirements estimated about 50,000) | 205,670 at synthesis | `signoff run --only size` on `make synth` of commit 894c592 | met |
 | Die area | at most 97,051 um2 (outline at RTL freeze) | 97,050 um2, held by the floorplan (52.4% starting utilization for the present netlist) | `make floorplan`, commit e2cb3b8 | met |
 | Outline | 5:1, 52% starting utilization | 696.6 x 139.3 um die (97,050 um2), 51.9% at the floorplan of the frozen netlist | `make floorplan`, commit e419fc7 | met, but taller than planned |
@@ -78,9 +64,9 @@ this netlist, and none of it has been routed.
 | Core clock tree | skew 80 ps, insertion 350 ps | 137.1 ps skew, 555.7 ps at SS; 104.0 ps, 388.3 ps at FF (extracted wires of the unfinished route); at the tree stage of the present flow 377.9 to 439.4 ps and 61.5 ps of skew at SS, the best of three attempts (placement estimates) | `make signoff`, commit fe85170; `make cts`, commit acb1291 | open |
 | Lane clock trees | skew 80 ps, insertion 350 ps | at most 27.6 ps skew and 186.6 ps at SS; within limits at FF | same run | met |
 | Gray pointer buses | 700 ps, 150 ps skew | worst 170.2 ps, skew 72.3 ps at SS; 84.7 ps, 32.7 ps at FF | same run; `make gray-report` on the same layout, commit 18ff760 (`runs/gray_report.txt`) | met |
-| Global route | no overflow | no overflow, 25.2% of resources (chains ordered by leaf, netlist of commit 8bd4c3f); no overflow, 26.2% (present netlist and flow) | `make grt`, commits 90d3ea1 and e2cb3b8 | met |
-| Detailed route, DRC, LVS, antennas | clean | 176 router violations after four steps in two stages (69,425 after the first), netlist of commit 8bd4c3f; DRC and LVS not run on it; on the bus-port layout DRC broke 14 rules beyond a stock block's and LVS found 3,588 shorts, which join VDD and VSS only through signal nets | `make route`, commit 9419ba8; `make signoff`, commit fe85170 | open |
-| Gate simulation of every bench run | pass | pass on the synthesized and the final netlist | same run | met |
+| Global route | no overflow | no overflow, 26.4% of resources, present netlist and flow | `make grt`, commit 49435e4 | met |
+| Detailed route, DRC, LVS, antennas | clean | DETAILED_ROUTE_ROW | `make route`, commit 49435e4; `make signoff`, commit fe85170 | open |
+| Gate simulation of every bench run | pass | pass on the synthesized and the final netlist of the bus-port layout; pass on the present synthesized netlist and its global-routed database | same run; `signoff --only equiv,gatesim` on `make grt` of commit e2cb3b8 | met |
 | Power at TT, workload | reported | 267.4 mW (207.4 mW of standard cells, 2 mW for each SRAM) | same run | reported |
 | Static IR drop | at most 3% per rail | 1.01% (VDD), 0.83% (VSS) | same run | met |
 | Four-state simulation: no control output unknown after reset | | pass on the synthesized netlist (the RTL does not compile in Icarus 13) | same run | met on the netlist |
@@ -124,6 +110,7 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
     make grt                     # clock trees, hold repair and global route
     make route_initial           # first detailed-route stage (at most 150 min)
     make route                   # detailed-route repair stage from the saved database
+    make route-picture           # routed layout picture (build/flow/routed.png)
     make eco                     # timing repair and route repair on the routed database
     make gds                     # everything above, then fill, final views and GDS
     make own-checks              # the project's own sign-off scripts
