@@ -195,8 +195,8 @@ $(REPORTS)/placed.png: $(REPORTS)/placed.def
 	klayout -zz -rd DEF=$(REPORTS)/placed.def -rd PNG=$@ -r scripts/layout_image.py
 
 # Routed layout picture
-# Signal wires on M4 to M6 in grey, the macros in blue and the clock wires
-# from M4 up in red.
+# Signal wires on M4 to M6 in grey, the macros in blue, clock wires from M4
+# up in pink and the double-width trunk nets in dark red.
 route-picture: $(REPORTS)/routed.png
 
 $(REPORTS)/routed.png: $(RESULTS)/route.odb scripts/route_image.py

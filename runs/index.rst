@@ -296,3 +296,14 @@ SS and FF after the tree.
      - not run
      - 226,498 cells placed
      - *Global route timing of the 100 um tree*, section Result
+   * - detailed route of the present netlist
+     - same netlist, flow of commit 49435e4
+     - detailed route in two budgeted stages, 56 steps
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 18 router violations (71,801 after the first step, 4,736 after the
+       first stage)
+     - 226,498 cells placed
+     - *Route of the present netlist*

@@ -19,9 +19,11 @@ lef_names = [
     "fakeram7_128x64.lef",
 ]
 
-# Find the clock nets
-# The DEF marks every net of a clock tree with USE CLOCK.
+# Find the clock nets and the trunk nets
+# The DEF marks every net of a clock tree with USE CLOCK, and the trunk nets
+# next to the clock ports carry the double-width rule.
 clock_nets = set()
+trunk_nets = set()
 net_name = None
 with open(def_path) as handle:
     in_nets = False
@@ -36,7 +38,9 @@ with open(def_path) as handle:
                 net_name = match.group(1)
             if "+ USE CLOCK" in line and net_name is not None:
                 clock_nets.add(net_name.replace("\\", ""))
-print("route_image: %d clock nets" % len(clock_nets), flush=True)
+            if "NONDEFAULTRULE clock_trunk" in line and net_name is not None:
+                trunk_nets.add(net_name.replace("\\", ""))
+print("route_image: %d clock nets, %d trunk nets" % (len(clock_nets), len(trunk_nets)), flush=True)
 
 # Read the DEF with net names on the wires
 options = pya.LoadLayoutOptions()
@@ -57,6 +61,7 @@ print("route_image: read " + def_path, flush=True)
 # Clock wires are drawn from M4 up, where the trunks and upper levels run;
 # the leaf nets below would cover the core at this scale.
 clock_layer = layout.layer(1001, 0, "CLOCK")
+trunk_layer = layout.layer(1005, 0, "TRUNK")
 macro_layer = layout.layer(1002, 0, "MACRO")
 die_layer = layout.layer(1004, 0, "DIE")
 signal_layer = layout.layer(1003, 0, "SIGNAL")
@@ -74,7 +79,9 @@ for index in layout.layer_indexes():
         if name in ("VDD", "VSS"):
             continue
         upper = info.name[:2] in ("M4", "M5", "M6", "M7")
-        if name in clock_nets and upper:
+        if name in trunk_nets:
+            top.shapes(trunk_layer).insert(shape)
+        elif name in clock_nets and upper:
             top.shapes(clock_layer).insert(shape)
             clock_shapes += 1
         elif name not in clock_nets and info.name[:2] in ("M4", "M5", "M6"):
@@ -99,7 +106,8 @@ styles = [
     (die_layer, 0x404040, 0xFFFFFF, 1),
     (signal_layer, 0xC8C8C8, 0xC8C8C8, 0),
     (macro_layer, 0x2050A0, 0x9DB8E0, 0),
-    (clock_layer, 0xD02020, 0xD02020, 0),
+    (clock_layer, 0xF0A0A0, 0xF0A0A0, 0),
+    (trunk_layer, 0xB00000, 0xB00000, 0),
 ]
 for index, frame, fill, pattern in styles:
     info = layout.get_info(index)
@@ -108,7 +116,7 @@ for index, frame, fill, pattern in styles:
     node.frame_color = frame
     node.fill_color = fill
     node.dither_pattern = pattern
-    node.width = 1
+    node.width = 3 if index == trunk_layer else 1
     view.insert_layer(view.end_layers(), node)
 view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")

@@ -7,13 +7,14 @@ the compressed stream as tunneled packets on a 64-bit credit link to the USB4
 transport layer. It is implemented flat in ASAP7 at an 850 MHz core clock with
 30 SRAM macros.
 
-![Routed layout](runs/final.png)
+![Routed layout](runs/routed.png)
 
-The picture is the routed layout of the bus-port netlist, M4 to M6 drawn from
-the GDS of `make gds` with the flow of commit a31d1b0 (then
-`scripts/gds_image.py`), die 696.6 by 139.3 um. The SRAM columns along the
-north edge have no layout in the platform and show as gaps. The route stopped
-after its first iteration.
+The picture is the routed layout of the present netlist (`make route` and
+`make route-picture` at commit 49435e4's flow), die 696.6 by 139.3 um: signal
+wires on M4 to M6 in grey, the 30 SRAMs in blue along the north edge with the
+channels between their columns, clock wires from M4 up in pink and the
+double-width clock trunks next to the clock ports in dark red. It has 18
+router violations left and has not been taken to the final views.
 
 ## Status
 
@@ -44,7 +45,17 @@ equivalence and gate-simulation checks pass and the rtl check reports 38 of
 44,605 registers, all through flops that synthesis keeps unread or merges, with
 no functional difference (`signoff/pending`, rtl).
 
-ROUTE_STATUS
+The detailed route of that netlist nearly converges on this machine (`make
+route`, commit 49435e4, *Route of the present netlist* in `runs/`): 4,736
+violations after the first stage (three steps, 119 minutes), and 18 after the
+repair stage (159 minutes), where it stopped at its budget. The 18 are 15 M4
+spacing markers, one at the left edge of each SRAM that stands beside another
+(the wire to its `rdata[0]` pin against the neighbouring SRAM), and three
+rect-only markers where the double-width core clock trunk branches on M5.
+Both are fixed in the floorplan and the trunk rule, not by the router, and
+neither fix is in the flow yet. The routed database has not been extracted,
+repaired by the eco stage or taken to the final views, so none of the
+sign-off figures below is of this layout.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -65,7 +76,7 @@ ROUTE_STATUS
 | Lane clock trees | skew 80 ps, insertion 350 ps | at most 27.6 ps skew and 186.6 ps at SS; within limits at FF | same run | met |
 | Gray pointer buses | 700 ps, 150 ps skew | worst 170.2 ps, skew 72.3 ps at SS; 84.7 ps, 32.7 ps at FF | same run; `make gray-report` on the same layout, commit 18ff760 (`runs/gray_report.txt`) | met |
 | Global route | no overflow | no overflow, 26.4% of resources, present netlist and flow | `make grt`, commit 49435e4 | met |
-| Detailed route, DRC, LVS, antennas | clean | DETAILED_ROUTE_ROW | `make route`, commit 49435e4; `make signoff`, commit fe85170 | open |
+| Detailed route, DRC, LVS, antennas | clean | 18 router violations after both route stages (15 M4 spacing markers at SRAM edges, 3 rect-only markers on the core clock trunk); DRC and LVS not run on it; on the bus-port layout DRC broke 14 rules beyond a stock block's and LVS found 3,588 shorts, which join VDD and VSS only through signal nets | `make route`, commit 49435e4; `make signoff`, commit fe85170 | open |
 | Gate simulation of every bench run | pass | pass on the synthesized and the final netlist of the bus-port layout; pass on the present synthesized netlist and its global-routed database | same run; `signoff --only equiv,gatesim` on `make grt` of commit e2cb3b8 | met |
 | Power at TT, workload | reported | 267.4 mW (207.4 mW of standard cells, 2 mW for each SRAM) | same run | reported |
 | Static IR drop | at most 3% per rail | 1.01% (VDD), 0.83% (VSS) | same run | met |
@@ -75,17 +86,16 @@ ROUTE_STATUS
 
 The sign-off figures above come from the routed bus-port layout (stage scripts
 of commit a31d1b0) and from `make signoff` on it at commit fe85170; the
-global-route and route figures come from the rebuilds in *Route load* (flow of
-commits 90d3ea1 and 9419ba8 on the netlist of commit 8bd4c3f) and from
-`make grt` of the present netlist and flow at commit e2cb3b8. The open misses
-are listed in `signoff/pending`, and `runs/` records each run with its
-figures. The main open work: the timing of the present netlist and flow on the
-global routes (read its paths first), a route of it to zero violations, then
-`make eco`, the final views and a whole `make signoff`; the rtl, equivalence
-and gate-simulation checks on the present netlist; the core clock tree's
-insertion delay (about 90 ps over after three attempts); the clock-gate enable
-paths; and CI time (73 minutes against 20). ASAP7 states no antenna rules, so
-the antenna check has nothing to measure.
+global-route and detailed-route figures come from `make grt` and `make route`
+of the present netlist and flow at commit 49435e4. The open misses are listed
+in `signoff/pending`, and `runs/` records each run with its figures. The main
+open work: `make eco` on the routed database (it also repairs the slew misses
+of the re-stitched scan chains), the final views and a whole `make signoff`;
+the rtl check's 38 registers, whose synthesis fix changes the netlist and so
+waits for its next rebuild; the core clock tree's insertion delay (about 90 ps
+over after three attempts) and a tree built on a wire model that matches its
+routes; the clock-gate enable paths; and CI time (73 minutes against 20).
+ASAP7 states no antenna rules, so the antenna check has nothing to measure.
 
 ## Tools
 
@@ -138,11 +148,12 @@ bench check (about 100 s), and stays because `make test` is the test command.
 
 The detailed route needs more memory than the machine's 48 GB: the router
 holds up to 1,024 finished workers of an iteration at once, and its resident
-memory peaked at 45.9 GB, with up to 18 GB more in swap (*Route load* in
-`runs/`). Each route stage stops within its time budget of 150 minutes
-(`ROUTE_BUDGET=` in minutes shortens it) and writes its database, so a stopped
-session loses one stage at most; on this machine the first stage took 117
-minutes and the repair stage 110 minutes with a budget of 70. Before
+memory peaked at 47.7 GB, with up to 18 GB more in swap (*Route load* and
+*Route of the present netlist* in `runs/`). Each route stage stops within its
+time budget of 150 minutes (`ROUTE_BUDGET=` in minutes shortens it) and writes
+its database, so a stopped session loses one stage at most; on this machine
+the first stage took 119 minutes and the repair stage 159 minutes, 34 of them
+to find its markers again after reading the database back. Before
 `make route` or `make signoff`, give the machine swap space, for example:
 
     fallocate -l 32G /var/cache/swapfile && chmod 600 /var/cache/swapfile
