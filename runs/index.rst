@@ -334,12 +334,13 @@ SS and FF after the tree.
    * - rebuild with the routing and timing fixes
      - RTL of the freeze, synthesis of commit 42fa6f4, stage scripts of the
        merge that records it
-     - synthesis to global route with 50 setup moves; first detailed-route
-       stage (see the record)
+     - synthesis to global route with 50 setup moves; both detailed-route
+       stages (see the record)
      - -9.51 (global routes)
      - -0.013
      - -6.41 ps (FF, global routes)
      - 0 (25.5%)
-     - 8,086 router violations after the first route stage (2 steps)
+     - 8,086 router violations after the first route stage (2 steps), 0
+       after the repair stage (85 min)
      - 205,431 cells at synthesis
      - *Rebuild with the routing and timing fixes*

@@ -139,9 +139,33 @@ build's first stage gave 71,801 after step 0 (39.2 min), 8,425 after step 1
 present netlist*). The database ``route_initial.odb`` is saved in the build
 folder, and ``make route`` resumes from it with the repair iterations.
 
+Route repair stage
+------------------
+
+``make route`` (12 threads, the flow of commit b1883bb, read from
+``route_initial.odb``) took 85 minutes and ended with no router violation.
+Its first step routes what is open and checks every worker, since the router
+does not store markers in the database. Its log:
+
+.. code-block:: text
+
+   route_repair: 5620 violations in the routes read in
+   route: step 3 done in 40.1 min, 204 violations
+   route: step 4 done in 1.1 min, 12 violations
+   route: step 5 done in 0.2 min, 2 violations
+   route: step 6 done in 0.0 min, 2 violations
+   route: step 7 done in 0.2 min, 0 violations
+   route_repair: wrote build/allanite_dsc/route.odb
+
+The router's resident memory, logged once a minute, peaked at 48.5 GB,
+with up to 18.6 GB of swap in use, nothing else running beside it. The
+earlier build's repair stage ended at 18 violations after 53 steps (*Route of
+the present netlist*): 15 M4 spacing markers at the lowest read-data pin of
+each stacked SRAM and 3 rect-only markers at the trunk's vias. Both causes
+were removed in this flow, and no marker of either kind is left.
+
 Not run yet
 -----------
 
-The route repair stage of this build, the eco stage, the final
-views, the GDS and the sign-off command. The rtl check has not been run on
-the new netlist.
+The eco stage, the final views, the GDS and the sign-off command. The rtl
+check has not been run on the new netlist.

@@ -9,12 +9,13 @@ transport layer. It is implemented flat in ASAP7 at an 850 MHz core clock with
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout of the present netlist (`make route` and
-`make route-picture` at commit 49435e4's flow), die 696.6 by 139.3 um: signal
-wires on M4 to M6 in grey, the 30 SRAMs in blue along the north edge with the
-channels between their columns, clock wires from M4 up in pink and the
-double-width clock trunks next to the clock ports in dark red. It has 18
-router violations left and has not been taken to the final views.
+The picture is the routed layout of the rebuild (`make route` and
+`make route-picture` with the flow of commit b1883bb), die 696.6 by 139.3 um:
+signal wires on M4 to M6 in grey, the 30 SRAMs in blue along the north edge
+with the channels between their columns, clock wires from M4 up in pink and
+the double-width clock trunks next to the clock ports in dark red. Its route
+ends with no router violation; its eco stage and final views are not yet
+done.
 
 ## Status
 
@@ -54,7 +55,8 @@ design repair. That rebuild reaches the global routes at setup -9.51 ps, TNS
 -0.013 ns and hold -6.41 ps at FF without overflow (25.5% of resources), with
 no clock-gate enable among the worst paths. Its first detailed-route stage
 ends with 8,086 violations after 2 steps (115 minutes, `make
-route_initial`, commit b1883bb); the repair stage has not run yet.
+route_initial`, commit b1883bb), and the repair stage ends with no router
+violation after 5 steps (85 minutes, `make route`, same flow).
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
