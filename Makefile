@@ -21,7 +21,7 @@ COMMON := flow/common.tcl flow/macros.tcl
 PLACE_SDC := constraints/func.sdc constraints/shift.sdc
 
 .PHONY: test bench model-test unit-test synth synth-unit floorplan scan_replace pdn global_place scan_stitch place report \
-  cts grt route_initial route route-picture eco final gds own-checks gray-report views signoff \
+  cts grt route_initial route route-picture eco eco_route final gds own-checks gray-report views signoff \
   check check-place check-floorplan ci-place early clean_flow FORCE
 
 # Tests
@@ -86,6 +86,9 @@ $(STAMPS)/extract.sha: FORCE
 $(STAMPS)/eco.sha: FORCE
 	@$(STAMP) $@ flow/eco.tcl flow/extract.tcl flow/route_schedule.tcl $(COMMON) $(PLACE_SDC)
 
+$(STAMPS)/eco_route.sha: FORCE
+	@$(STAMP) $@ flow/eco_route.tcl flow/route_schedule.tcl $(COMMON)
+
 $(STAMPS)/final.sha: FORCE
 	@$(STAMP) $@ flow/finish.tcl $(COMMON)
 
@@ -108,6 +111,7 @@ grt: $(RESULTS)/grt.odb
 route_initial: $(RESULTS)/route_initial.odb
 route: $(RESULTS)/route.odb
 eco: $(RESULTS)/eco.odb
+eco_route: $(RESULTS)/eco_route.odb
 final: $(RESULTS)/final.odb
 gds: $(RESULTS)/final.gds
 
@@ -184,7 +188,16 @@ $(RESULTS)/eco.odb: $(STAMPS)/eco.sha $(RESULTS)/route.odb $(RESULTS)/route.spef
 	time $(OPENROAD) flow/eco.tcl 2>&1 | tee $(REPORTS)/eco.log
 	time EXTRACT_DB=$(RESULTS)/eco.odb $(OPENROAD) flow/extract.tcl 2>&1 | tee $(REPORTS)/eco_extract.log
 
-$(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.spef &: $(STAMPS)/final.sha $(RESULTS)/eco.odb
+# Route repair after the eco stage
+# The eco stage routes the changed nets within 60 minutes. Where it leaves
+# violations, this stage goes on with the repair steps within the route
+# budget; where it leaves none, it passes the database on unchanged.
+$(RESULTS)/eco_route.odb: $(STAMPS)/eco_route.sha $(RESULTS)/eco.odb
+	mkdir -p $(RESULTS) $(REPORTS)
+	time $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(REPORTS)/eco_route.log
+	time EXTRACT_DB=$(RESULTS)/eco_route.odb $(OPENROAD) flow/extract.tcl 2>&1 | tee $(REPORTS)/eco_route_extract.log
+
+$(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.spef &: $(STAMPS)/final.sha $(RESULTS)/eco_route.odb
 	mkdir -p $(RESULTS) $(REPORTS)
 	time $(OPENROAD) flow/finish.tcl 2>&1 | tee $(REPORTS)/finish.log
 

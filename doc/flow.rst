@@ -717,13 +717,25 @@ of commit 49435e4 the legalizer moved neighbours aside for 651 new cells,
 the routed database had 18 (*Eco stage on the routed present netlist*). The stage then extracts ``eco.odb`` again, and
 ``build/flow/eco_extract.log`` gives the repaired database's worst setup and
 hold slack and its violation count beside those of ``route_extract.log``.
-The final stage reads ``eco.odb``, so the repair is part of the chain. The
-stage's route runs one step that routes only the nets without wires, then the
+The stage's route runs one step that routes only the nets without wires, then the
 repair iterations from the fourth on for at most 60 minutes. The router
 redoes pin access for every instance (6 to 8 minutes on this die) and each
 iteration visits every worker, so the route dominates the stage's time. The
 setup repair stops after 200 iterations, and the hold repair fails the stage
 if it needs buffers for more than 20% of the instances.
+
+The budget check lets the first repair step run whatever it takes. On the
+rebuild of commit b1883bb that step took 52 minutes and left 2,838
+violations, so the stage stopped there. ``make eco_route``
+(``flow/eco_route.tcl``) therefore goes on from ``eco.odb``, as the route
+repair stage goes on from the first route stage: it reads the count from
+``eco_drc.rpt``, finds the markers again in one step that checks every
+worker, and runs the schedule's repair steps from the fourth on within the
+route budget of 150 minutes. Where the eco stage left no violation, it routes
+nothing and passes the database on unchanged. The stage then extracts
+``eco_route.odb``, and ``build/flow/eco_route_extract.log`` gives its worst
+slacks and violation count. The final stage reads ``eco_route.odb``, so the
+repair and its route are part of the chain.
 
 ``flow/finish.tcl`` fills the empty sites with decaps and fillers of all three
 threshold flavours, since the placer takes the implant of each gap's
