@@ -164,8 +164,58 @@ the present netlist*): 15 M4 spacing markers at the lowest read-data pin of
 each stacked SRAM and 3 rect-only markers at the trunk's vias. Both causes
 were removed in this flow, and no marker of either kind is left.
 
+Eco stage
+---------
+
+``make eco`` (flow of commit b1883bb) took 8 minutes to extract the routed
+database and 109 minutes for the repair and its route; the router's
+resident memory peaked at 47.2 GB. Timing in OpenROAD at both corners on
+the extracted wires, func mode:
+
+.. list-table:: Eco stage, func mode, SS setup and FF hold
+   :header-rows: 1
+
+   * - Database
+     - Setup WNS
+     - Hold WNS
+     - Hold TNS
+   * - ``route.odb``, extracted (``route_extract.log``)
+     - +5.18 ps
+     - -11.05 ps
+     - -0.049 ns
+   * - after the repairs, changed nets on global-route estimates
+       (``eco.log``)
+     - +15.48 ps
+     - +5.00 ps
+     - 0
+   * - ``eco.odb``, extracted (``eco_extract.log``), with 2,838 router
+       violations left
+     - +23.19 ps
+     - +0.03 ps
+     - 0
+
+The repairs: design repair with the scan inputs released found 285 slew
+violations (the worst a scan input at 1,357.5 ps against 320 ps) and put
+302 buffers on 281 nets and resized 18 cells; hold repair put 89 RVT hold
+buffers on 65 endpoints (worst before -11.88 ps at an SRAM write-data pin);
+setup repair resized 2 cells. 391 cells were added (235,766 in all). With
+the unchanged cells locked (224,526), the legalizer moved only the 409 new
+and resized cells, 494 um in all and at most 17.2 um, and the incremental
+global route rerouted 744 nets, against 3,283 nets and 22,299 markers in the
+eco run without locking (*Eco stage on the routed present netlist*).
+
+The eco route then found 10,390 violations in the step that routes the open
+nets and checks every worker (35.6 minutes) and left 2,838 after the first
+repair step (52.2 minutes). Most markers lie on the new nets: 1,374 shorts
+(469 on M2, 452 on M3, 219 on M6), 1,067 markers not yet checked again, 178
+end-of-line keep-outs and 97 cut-spacing markers; the scan input net
+``scan_in_2`` alone has 44. The stage's 60-minute budget then stopped it
+before step 4, since its budget check lets the first repair step run
+whatever it takes. ``make eco_route`` (commit bd349f9) now goes on from
+``eco.odb`` with the later repair steps within the route budget.
+
 Not run yet
 -----------
 
-The eco stage, the final views, the GDS and the sign-off command. The rtl
-check has not been run on the new netlist.
+The eco route stage, the final views, the GDS and the sign-off command. The
+rtl check has not been run on the new netlist.
