@@ -87,7 +87,7 @@ $(STAMPS)/eco.sha: FORCE
 	@$(STAMP) $@ flow/eco.tcl flow/extract.tcl flow/route_schedule.tcl $(COMMON) $(PLACE_SDC)
 
 $(STAMPS)/eco_route.sha: FORCE
-	@$(STAMP) $@ flow/eco_route.tcl flow/route_schedule.tcl $(COMMON)
+	@$(STAMP) $@ flow/eco_route.tcl scripts/eco_route.sh flow/route_schedule.tcl $(COMMON)
 
 $(STAMPS)/final.sha: FORCE
 	@$(STAMP) $@ flow/finish.tcl $(COMMON)
@@ -194,7 +194,7 @@ $(RESULTS)/eco.odb: $(STAMPS)/eco.sha $(RESULTS)/route.odb $(RESULTS)/route.spef
 # budget; where it leaves none, it passes the database on unchanged.
 $(RESULTS)/eco_route.odb: $(STAMPS)/eco_route.sha $(RESULTS)/eco.odb
 	mkdir -p $(RESULTS) $(REPORTS)
-	time $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(REPORTS)/eco_route.log
+	time bash scripts/eco_route.sh $(REPORTS)/eco_route.log $(OPENROAD) flow/eco_route.tcl
 	time EXTRACT_DB=$(RESULTS)/eco_route.odb $(OPENROAD) flow/extract.tcl 2>&1 | tee $(REPORTS)/eco_route_extract.log
 
 $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.spef &: $(STAMPS)/final.sha $(RESULTS)/eco_route.odb

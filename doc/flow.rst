@@ -737,6 +737,20 @@ nothing and passes the database on unchanged. The stage then extracts
 slacks and violation count. The final stage reads ``eco_route.odb``, so the
 repair and its route are part of the chain.
 
+The router can stop a repair step with DRT-1231, a pin without an access
+point, on a net that the repair did not touch: on the rebuild, the first run
+of the stage stopped 11 minutes into step 4 at the SE pin of a scan flop in
+lane 3's deskew store, whose net (``net42051``, 102 pins, a branch of the
+scan enable) the repair had left alone. ``scripts/eco_route.sh`` runs the
+stage, and where the router stops so it names the pin in ``ECO_ROUTE_PINS``
+and runs the stage again; the stage takes the wires off each named pin's
+net, which the first step then routes from its guides. It makes three
+attempts at most, and fails at once on any other error or on a pin that it
+has named before. The retry's parsing was tried on stand-in commands (a
+DRT-1231 that goes away once named, another error, one that repeats), and
+the wire removal on ``eco.odb`` (``net42051`` left with no wire, an unknown
+pin stops the session); the retried route itself has not run yet.
+
 ``flow/finish.tcl`` fills the empty sites with decaps and fillers of all three
 threshold flavours, since the placer takes the implant of each gap's
 neighbour. It writes the final database, DEF and netlist, and extracts parasitics with the platform's

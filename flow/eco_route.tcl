@@ -7,6 +7,36 @@ read_db $result_dir/eco.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/route_schedule.tcl
 
+# Nets to route afresh
+# The router can stop a repair step with DRT-1231 (a pin without an access
+# point) on a net that the repair did not touch: on the rebuild of commit
+# b1883bb, step 4 stopped 11 minutes in at the SE pin of a scan flop in lane
+# 3's deskew store. scripts/eco_route.sh then names the pin in
+# ECO_ROUTE_PINS and runs the stage again, and the wires of each named pin's
+# net are taken off here, so that the net is routed from its guides.
+if {[info exists ::env(ECO_ROUTE_PINS)] && $::env(ECO_ROUTE_PINS) ne ""} {
+  set block [ord::get_db_block]
+  foreach pin [split $::env(ECO_ROUTE_PINS)] {
+    if {$pin eq ""} {
+      continue
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco_route: no instance for pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco_route: pin $pin is not connected"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco_route: wires of [$net getName] taken off for pin $pin"
+  }
+}
+
 # Violations that the eco stage left
 # The eco stage writes the router's markers of its last step to
 # eco_drc.rpt. Where it left none, this stage routes nothing and the database
