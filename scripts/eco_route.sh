@@ -3,11 +3,12 @@
 # Runs flow/eco_route.tcl. Where the router stops with DRT-1231, the pin that
 # it names is added to ECO_ROUTE_PINS, whose nets the stage routes afresh,
 # and the stage runs again, at most three times in all. Any other failure,
-# or a DRT-1231 on a pin already named, fails at once.
+# or a DRT-1231 on a pin already named, fails at once. ECO_ROUTE_PINS may
+# name pins ahead of the first attempt.
 set -uo pipefail
 log=$1
 shift
-pins=""
+pins="${ECO_ROUTE_PINS:-}"
 for attempt in 1 2 3; do
   echo "eco_route.sh: attempt $attempt${pins:+, nets routed afresh for:$pins}"
   ECO_ROUTE_PINS="$pins" "$@" 2>&1 | tee "$log.$attempt"
