@@ -214,8 +214,41 @@ before step 4, since its budget check lets the first repair step run
 whatever it takes. ``make eco_route`` (commit bd349f9) now goes on from
 ``eco.odb`` with the later repair steps within the route budget.
 
+Rtl check on the rebuild's netlist
+----------------------------------
+
+The sign-off's rtl check ran on this build's synthesized netlist with
+
+.. code-block:: text
+
+   signoff run signoff/allanite_dsc.toml --only rtl -j 1
+
+in a checkout of commit 58a0dbd whose ``build/allanite_dsc/synth.v`` was
+this build's netlist and whose final database was this build's
+``eco.odb`` (the final stage adds only fillers and decaps to it). It took
+2,180 s beside the eco route stage and reported:
+
+.. code-block:: text
+
+   FAIL  rtl          7 of 8 items passed, 2180 s
+       fail pending/*: nothing fails under the pending row allanite_dsc:rtl: remove the row
+       note: compared only with scan_en = 0
+       note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+       note: not a full proof: 78 of 135979 compare points rest on 20000 random cycles (g_engine[0].u_slice_engine.u_color_history.s1_part[42], g_engine[0].u_slice_engine.u_rate_control.ring[175], g_engine[0].u_slice_engine.u_rate_control.ring[176] and 75 more)
+
+Its items: the same port bits as the RTL; 105 of 105 outputs, 44,676 of
+44,754 registers' next states, the clocks and edges and the resets and sets
+of 44,436 of 44,436 registers and 2,248 of 2,248 macro inputs proved equal
+to the RTL; no difference in 64 random runs of 20,000 cycles. The only
+failure was the pending row itself, which is removed. The 38 differences and
+the 189 unpartnered netlist flops of the earlier netlist (*Rtl check on the
+present netlist*) are gone with the synthesis that drops unread flops and
+keeps memory words apart. The 78 compare points that rest on random runs
+are not proved; the 16 scan outputs are not compared, and the comparison
+holds scan_en at 0.
+
 Not run yet
 -----------
 
-The eco route stage, the final views, the GDS and the sign-off command. The
-rtl check has not been run on the new netlist.
+The eco route stage to its end, the final views, the GDS and the sign-off
+command on the whole.
