@@ -341,6 +341,7 @@ SS and FF after the tree.
      - -6.41 ps (FF, global routes)
      - 0 (25.5%)
      - 8,086 router violations after the first route stage (2 steps), 0
-       after the repair stage (85 min)
+       after the repair stage (85 min), 2,838 after the eco stage's repairs
+       (eco route stage unfinished); rtl check passes
      - 205,431 cells at synthesis
      - *Rebuild with the routing and timing fixes*

@@ -214,6 +214,26 @@ before step 4, since its budget check lets the first repair step run
 whatever it takes. ``make eco_route`` (commit bd349f9) now goes on from
 ``eco.odb`` with the later repair steps within the route budget.
 
+Eco route stage
+---------------
+
+``make eco_route`` (commit bd349f9) read ``eco.odb``, found 1,771
+violations in the step that checks every worker, and stopped 11 minutes
+into step 4 of the schedule:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_deskew_unpack.g_lane\[3\].u_store.g_entry\[2\].entry_pair\[15\]$_DFF_P_/SE does not have access point
+
+The pin's net, ``net42051``, is a 102-pin branch of the scan enable that the
+repairs had not touched; why its access point went missing was not found.
+The retry of commit 0ae91e8 takes that net's wires off and
+routes it from its guides. Started with the pin named ahead
+(``ECO_ROUTE_PINS``), it found 1,819 violations in its first step (about 50
+minutes, with the rtl check and 15 GB of swap beside it) and passed the point
+of the stop, at 1,365 violations at 40% of step 4 after 14 minutes; it was
+then stopped unfinished, so no ``eco_route.odb`` exists yet.
+
 Rtl check on the rebuild's netlist
 ----------------------------------
 

@@ -56,7 +56,18 @@ design repair. That rebuild reaches the global routes at setup -9.51 ps, TNS
 no clock-gate enable among the worst paths. Its first detailed-route stage
 ends with 8,086 violations after 2 steps (115 minutes, `make
 route_initial`, commit b1883bb), and the repair stage ends with no router
-violation after 5 steps (85 minutes, `make route`, same flow).
+violation after 5 steps (85 minutes, `make route`, same flow). Routed and
+extracted, it has setup +5.18 ps at SS and hold -11.05 ps at FF in
+OpenROAD. The eco stage's repairs (302 design-repair buffers, the scan
+inputs among them, and 89 hold buffers) bring that to +23.19 ps and
++0.03 ps on the extracted wires, but their 744 rerouted nets left 2,838
+router violations when the stage's 60-minute budget ended after one repair
+step (`make eco`, same flow). The eco route stage that goes on from there
+(`make eco_route`) stopped once with DRT-1231 at a scan-enable net that the
+repair had not touched, and its retry, which routes that net afresh, passed the
+point of that stop (1,365 violations at 40% of its first repair step) and
+was then stopped unfinished. The sign-off's rtl check passes on
+the rebuild's netlist (`signoff --only rtl`, commit 58a0dbd).
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -65,8 +76,8 @@ violation after 5 steps (85 minutes, `make route`, same flow).
 | Testbench | every run passes | 12 of 12 runs pass, on the RTL and on both netlists | `make signoff`, commit fe85170 | met |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 16 of 20 | `make signoff`, commit fe85170 | met |
 | Coverage | 90% of lines and branches | 99.2% lines, 98.4% branches | `signoff --only coverage`, commit 1f190f3; passes in `make signoff`, commit fe85170 | met |
-| Setup at SS, 5% OCV, 850 MHz | WNS 0 at sign-off | -158.8 ps at SS in func, 742 of 89,594 endpoints (bus-port layout); -6.55 ps, one endpoint, on the routed and extracted present netlist (OpenROAD, not the sign-off command); -9.51 ps, TNS -0.013 ns on the global routes of the rebuild | `make signoff`, commit fe85170; `make eco` extraction, commit c473bf0; `make grt`, commit b1883bb | open |
-| Hold at SS and FF | 0 | -39.5 ps (SS), -61.2 ps (FF, 1,416 endpoints) at sign-off; -51.77 ps at FF on the routed and extracted present netlist; -6.41 ps at FF on the global routes of the rebuild | same runs | open |
+| Setup at SS, 5% OCV, 850 MHz | WNS 0 at sign-off | -158.8 ps at SS in func, 742 of 89,594 endpoints (bus-port layout); -6.55 ps, one endpoint, on the routed and extracted present netlist (OpenROAD, not the sign-off command); -9.51 ps, TNS -0.013 ns on the global routes of the rebuild; on the rebuild's routed and extracted wires +5.18 ps, and +23.19 ps after the eco stage's repairs with 2,838 router violations still open (OpenROAD) | `make signoff`, commit fe85170; `make eco` extraction, commit c473bf0; `make grt` and `make eco`, flow of commit b1883bb | open |
+| Hold at SS and FF | 0 | -39.5 ps (SS), -61.2 ps (FF, 1,416 endpoints) at sign-off; -51.77 ps at FF on the routed and extracted present netlist; -6.41 ps at FF on the global routes of the rebuild; -11.05 ps at FF on its routed and extracted wires, +0.03 ps after the eco stage's repairs (OpenROAD) | same runs | open |
 | Cells | planned size corrected to about 205,000 at synthesis (two engines of about 90,000 each; the requirements estimated about 50,000) | 205,670 at synthesis; 205,431 in Yosys's count at the rebuild's synthesis (size check not run on it) | `signoff run --only size` on `make synth` of commit 894c592; `make synth`, commit b1883bb | met |
 | Die area | at most 97,051 um2 (outline at RTL freeze) | 97,050 um2, held by the floorplan (52.3% starting utilization for the rebuild's netlist) | `make floorplan`, commit b1883bb | met |
 | Outline | 5:1, 52% starting utilization | 696.6 x 139.3 um die (97,050 um2), 51.9% at the floorplan of the frozen netlist | `make floorplan`, commit e419fc7 | met, but taller than planned |
@@ -77,7 +88,7 @@ violation after 5 steps (85 minutes, `make route`, same flow).
 | Lane clock trees | skew 80 ps, insertion 350 ps | at most 27.6 ps skew and 186.6 ps at SS; within limits at FF | same run | met |
 | Gray pointer buses | 700 ps, 150 ps skew | worst 170.2 ps, skew 72.3 ps at SS; 84.7 ps, 32.7 ps at FF | same run; `make gray-report` on the same layout, commit 18ff760 (`runs/gray_report.txt`) | met |
 | Global route | no overflow | no overflow, 25.5% of resources, rebuild | `make grt`, commit b1883bb | met |
-| Detailed route, DRC, LVS, antennas | clean | present netlist: 18 router violations after both route stages (15 M4 spacing markers at stacked SRAMs, 3 rect-only markers on the core clock trunk), 22,299 after the stopped eco route; rebuild with both causes fixed: 8,086 violations after the first route stage, repair stage not run; DRC and LVS not run on either; on the bus-port layout DRC broke 14 rules beyond a stock block's and LVS found 3,588 shorts, which join VDD and VSS only through signal nets | `make route`, commit 49435e4; `make eco`, commit c473bf0; `make route_initial`, commit b1883bb; `make signoff`, commit fe85170 | open |
+| Detailed route, DRC, LVS, antennas | clean | present netlist: 18 router violations after both route stages (15 M4 spacing markers at stacked SRAMs, 3 rect-only markers on the core clock trunk), 22,299 after the stopped eco route; rebuild with both causes fixed: 8,086 violations after the first route stage, none after the repair stage, 2,838 after the eco stage's repairs, eco route stage not finished; DRC and LVS not run on either; on the bus-port layout DRC broke 14 rules beyond a stock block's and LVS found 3,588 shorts, which join VDD and VSS only through signal nets | `make route`, commit 49435e4; `make eco`, commit c473bf0; `make route_initial`, `make route` and `make eco`, flow of commit b1883bb; `make signoff`, commit fe85170 | open |
 | Gate simulation of every bench run | pass | pass on the synthesized and the final netlist of the bus-port layout; pass on the present synthesized netlist and its global-routed database | same run; `signoff --only equiv,gatesim` on `make grt` of commit e2cb3b8 | met |
 | Power at TT, workload | reported | 267.4 mW (207.4 mW of standard cells, 2 mW for each SRAM) | same run | reported |
 | Static IR drop | at most 3% per rail | 1.01% (VDD), 0.83% (VSS) | same run | met |
@@ -89,12 +100,13 @@ The sign-off figures above come from the routed bus-port layout (stage scripts
 of commit a31d1b0) and from `make signoff` on it at commit fe85170; the
 routed and extracted figures come from `make route` of commit 49435e4 and the
 extraction of `make eco` at commit c473bf0; the global-route figures come
-from `make grt` of the rebuild at commit b1883bb. The open misses are listed
-in `signoff/pending`, and `runs/` records each run with its figures. The main
-open work: the rebuild's route repair stage, its eco stage (not yet run with
-the locked legalization), the final views, the Gray-bus report and hand-off
-views on them, and a whole `make signoff` with the release run; the rtl check
-on the rebuild's netlist; the core clock tree's insertion delay (about 90 ps
+from `make grt` of the rebuild at commit b1883bb, and the rebuild's routed
+figures from `make route` and `make eco` with that flow (this session's
+build; *Rebuild with the routing and timing fixes*). The open misses are
+listed in `signoff/pending`, and `runs/` records each run with its figures.
+The main open work: the rebuild's eco route stage (`make eco_route`, with
+its retry for DRT-1231), the final views, the Gray-bus report and hand-off
+views on them, and a whole `make signoff` with the release run; the core clock tree's insertion delay (about 90 ps
 over after three attempts) and a tree built on a wire model that matches its
 routes; the scan input nets, which only the eco stage repairs, since the tree
 repair stage still holds the scan inputs at 0; and CI time (61 minutes
