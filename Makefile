@@ -21,7 +21,7 @@ COMMON := flow/common.tcl flow/macros.tcl
 PLACE_SDC := constraints/func.sdc constraints/shift.sdc
 
 .PHONY: test bench model-test unit-test synth synth-unit floorplan scan_replace pdn global_place scan_stitch place report \
-  cts grt route_initial route route-picture eco eco_route final gds own-checks gray-report views signoff \
+  cts grt route_initial route route-picture eco eco_route hold_swap final gds own-checks gray-report views signoff \
   check check-place check-floorplan ci-place early clean_flow FORCE
 
 # Tests
@@ -89,6 +89,9 @@ $(STAMPS)/eco.sha: FORCE
 $(STAMPS)/eco_route.sha: FORCE
 	@$(STAMP) $@ flow/eco_route.tcl scripts/eco_route.sh flow/route_schedule.tcl $(COMMON)
 
+$(STAMPS)/hold_swap.sha: FORCE
+	@$(STAMP) $@ flow/hold_swap.tcl $(COMMON) constraints/func.sdc
+
 $(STAMPS)/final.sha: FORCE
 	@$(STAMP) $@ flow/finish.tcl $(COMMON)
 
@@ -112,6 +115,7 @@ route_initial: $(RESULTS)/route_initial.odb
 route: $(RESULTS)/route.odb
 eco: $(RESULTS)/eco.odb
 eco_route: $(RESULTS)/eco_route.odb
+hold_swap: $(RESULTS)/hold_swap.odb
 final: $(RESULTS)/final.odb
 gds: $(RESULTS)/final.gds
 
@@ -197,7 +201,15 @@ $(RESULTS)/eco_route.odb: $(STAMPS)/eco_route.sha $(RESULTS)/eco.odb
 	time bash scripts/eco_route.sh $(REPORTS)/eco_route.log $(OPENROAD) flow/eco_route.tcl
 	time EXTRACT_DB=$(RESULTS)/eco_route.odb $(OPENROAD) flow/extract.tcl 2>&1 | tee $(REPORTS)/eco_route_extract.log
 
-$(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.spef &: $(STAMPS)/final.sha $(RESULTS)/eco_route.odb
+# Hold repair by threshold swaps on the routed database
+# The eco route moves some of the eco stage's hold-repaired nets; this stage
+# swaps cells on the data paths still under the hold margin to their RVT view,
+# which keeps every wire, and reads the eco route's SPEF.
+$(RESULTS)/hold_swap.odb: $(STAMPS)/hold_swap.sha $(RESULTS)/eco_route.odb
+	mkdir -p $(RESULTS) $(REPORTS)
+	time $(OPENROAD) flow/hold_swap.tcl 2>&1 | tee $(REPORTS)/hold_swap.log
+
+$(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.spef &: $(STAMPS)/final.sha $(RESULTS)/hold_swap.odb
 	mkdir -p $(RESULTS) $(REPORTS)
 	time $(OPENROAD) flow/finish.tcl 2>&1 | tee $(REPORTS)/finish.log
 

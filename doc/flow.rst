@@ -734,8 +734,7 @@ worker, and runs the schedule's repair steps from the fourth on within the
 route budget of 150 minutes. Where the eco stage left no violation, it routes
 nothing and passes the database on unchanged. The stage then extracts
 ``eco_route.odb``, and ``build/flow/eco_route_extract.log`` gives its worst
-slacks and violation count. The final stage reads ``eco_route.odb``, so the
-repair and its route are part of the chain.
+slacks and violation count.
 
 The router can stop a repair step with DRT-1231, a pin without an access
 point, on a net that the repair did not touch: on the rebuild, the first run
@@ -749,7 +748,25 @@ attempts at most, and fails at once on any other error or on a pin that it
 has named before. The retry's parsing was tried on stand-in commands (a
 DRT-1231 that goes away once named, another error, one that repeats), and
 the wire removal on ``eco.odb`` (``net42051`` left with no wire, an unknown
-pin stops the session); the retried route itself has not run yet.
+pin stops the session). On the rebuild, the stage started with that pin
+named went from 1,819 violations to 900, 6 and 0 in 60 minutes.
+
+The eco route moves some of the nets that the eco stage repaired for hold on
+estimated wires, so its extraction can show hold misses again: on the
+rebuild, one write-data pin of an SRAM at -0.07 ps at FF. ``make hold_swap``
+(``flow/hold_swap.tcl``) repairs these on the routed database without a new
+route. It times the eco route's database on its SPEF at both corners, as the
+extraction session does, and for each endpoint under a hold margin of 2 ps
+swaps the cells of its worst hold path between the launching register and
+the endpoint, from the endpoint back, to their RVT view, the slowest
+flavour of the kit. In this kit the RVT, LVT and SLVT views of each of the
+212 cells have the same outline and the same pin shapes, so every wire
+stays as it was and the SPEF still holds; the stage checks the outline and
+takes no cell without an RVT view. A swap stays only if the endpoint's hold
+slack rises and the worst setup slack stays at or above the lower of its
+value before the stage and 10 ps. The clock path is left alone. The stage
+fails if any endpoint stays under 0 ps, and the final stage reads its
+database, so the repair and its route are part of the chain.
 
 ``flow/finish.tcl`` fills the empty sites with decaps and fillers of all three
 threshold flavours, since the placer takes the implant of each gap's
