@@ -21,7 +21,7 @@ COMMON := flow/common.tcl flow/macros.tcl
 PLACE_SDC := constraints/func.sdc constraints/shift.sdc
 
 .PHONY: test bench model-test unit-test synth synth-unit floorplan scan_replace pdn global_place scan_stitch place report \
-  cts grt route_initial route route-picture eco eco_route hold_swap final gds own-checks gray-report views signoff \
+  cts grt route_initial route route-picture eco eco_route hold_swap scan_hold final gds own-checks gray-report views signoff \
   check check-place check-floorplan ci-place early clean_flow FORCE
 
 # Tests
@@ -92,6 +92,9 @@ $(STAMPS)/eco_route.sha: FORCE
 $(STAMPS)/hold_swap.sha: FORCE
 	@$(STAMP) $@ flow/hold_swap.tcl $(COMMON) constraints/func.sdc
 
+$(STAMPS)/scan_hold.sha: FORCE
+	@$(STAMP) $@ flow/scan_hold.tcl scripts/eco_route.sh flow/route_schedule.tcl $(COMMON) constraints/func.sdc
+
 $(STAMPS)/final.sha: FORCE
 	@$(STAMP) $@ flow/finish.tcl $(COMMON)
 
@@ -116,6 +119,7 @@ route: $(RESULTS)/route.odb
 eco: $(RESULTS)/eco.odb
 eco_route: $(RESULTS)/eco_route.odb
 hold_swap: $(RESULTS)/hold_swap.odb
+scan_hold: $(RESULTS)/scan_hold.odb
 final: $(RESULTS)/final.odb
 gds: $(RESULTS)/final.gds
 
@@ -209,7 +213,16 @@ $(RESULTS)/hold_swap.odb: $(STAMPS)/hold_swap.sha $(RESULTS)/eco_route.odb
 	mkdir -p $(RESULTS) $(REPORTS)
 	time $(OPENROAD) flow/hold_swap.tcl 2>&1 | tee $(REPORTS)/hold_swap.log
 
-$(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.spef &: $(STAMPS)/final.sha $(RESULTS)/hold_swap.odb
+# Scan input hold repair on the routed database
+# Hold buffers for the scan inputs under their shift budgets, with a route of
+# their nets. The stage runs under the eco route stage's retry for DRT-1231;
+# SCAN_HOLD_PINS may name pins ahead, as ECO_ROUTE_PINS does there.
+SCAN_HOLD_PINS ?=
+$(RESULTS)/scan_hold.odb: $(STAMPS)/scan_hold.sha $(RESULTS)/hold_swap.odb
+	mkdir -p $(RESULTS) $(REPORTS)
+	time ECO_ROUTE_PINS="$(SCAN_HOLD_PINS)" bash scripts/eco_route.sh $(REPORTS)/scan_hold.log $(OPENROAD) flow/scan_hold.tcl
+
+$(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.spef &: $(STAMPS)/final.sha $(RESULTS)/scan_hold.odb
 	mkdir -p $(RESULTS) $(REPORTS)
 	time $(OPENROAD) flow/finish.tcl 2>&1 | tee $(REPORTS)/finish.log
 

@@ -765,8 +765,33 @@ stays as it was and the SPEF still holds; the stage checks the outline and
 takes no cell without an RVT view. A swap stays only if the endpoint's hold
 slack rises and the worst setup slack stays at or above the lower of its
 value before the stage and 10 ps. The clock path is left alone. The stage
-fails if any endpoint stays under 0 ps, and the final stage reads its
-database, so the repair and its route are part of the chain.
+fails if any endpoint stays under 0 ps.
+
+No stage before this point times the scan inputs for hold, because the func
+constraints hold ``scan_in`` at 0 and the eco stage releases it only for its
+design repair. In ``shift`` each scan input is held for 0 ps after the mean
+arrival of its chain's clock, and a chain whose first flop sees its clock
+late misses: on the rebuild, the first flop of chain 5 sees it 33.6 ps after
+the mean, and hold there is -31.22 ps at SS, with two more chains just
+short. ``make scan_hold`` (``flow/scan_hold.tcl``) therefore reads the hold
+swap stage's database with the eco route's SPEF, gives each scan input its
+shift hold budget in the func constraints (hold does not depend on the
+period), and repairs hold to 2 ps with the RVT hold buffers. The margin lies
+under the least func hold slack that the swap stage leaves (3.49 ps on the
+rebuild), so only the scan inputs take buffers. Every cell placed before is
+locked while the buffers are legalized. The new nets are then routed, one
+step that routes the nets without wires and finds the markers, then the
+schedule's repair steps within the route budget, and the stage runs under
+``scripts/eco_route.sh``, so that a DRT-1231 stop is retried as in the eco
+route stage (``SCAN_HOLD_PINS`` names pins ahead). It writes
+``scan_hold.odb``, then extracts it and times it again. The final stage reads
+that database, so the repairs and their routes are part of the chain.
+
+On the rebuild's hold swap database, the repair alone (the stage without
+its route, in a session of its own) found the three endpoints and inserted
+three hold buffers, which left func hold at +3.49 ps and setup at
++30.08 ps on estimated wires for the new nets. The whole stage, with its
+route, has not run yet.
 
 ``flow/finish.tcl`` fills the empty sites with decaps and fillers of all three
 threshold flavours, since the placer takes the implant of each gap's

@@ -3,7 +3,7 @@
 source flow/common.tcl
 set_thread_count $thread_count
 
-read_db $result_dir/hold_swap.odb
+read_db $result_dir/scan_hold.odb
 
 # Fill the empty sites
 # The placer fills each gap with cells of the implant of its neighbour, so

@@ -141,6 +141,7 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
     make eco                     # timing repair and route repair on the routed database
     make eco_route               # further route repair steps after the eco stage
     make hold_swap               # hold repair by threshold swaps on the routed database
+    make scan_hold               # scan input hold repair and its route on the routed database
     make gds                     # everything above, then fill, final views and GDS
     make own-checks              # the project's own sign-off scripts
     make gray-report             # Gray pointer bus report of the final layout
