@@ -5,13 +5,14 @@ Allanite-DSC is delivered as one flat hard block, and the router places two
 copies. You place, time and check it at the top from the views that
 ``make views`` builds, and you drive it as *Interface* describes.
 
-The layout figures on this page come from the routed layout of the
-bus-port netlist (synthesis of commit 9a07fa2, stage scripts of commit
-a31d1b0). Its detailed route stopped after the first iteration with 76,090
-router violations, and it has had no timing repair on the routed wires, so
-its timing, DRC and LVS are not those of a finished block. The views and
-reports were made from it with the scripts of commit 18ff760, on the
-parasitics that the final stage extracted. The platform has one set of
+The layout figures on this page come from the final layout of the rebuild
+(flow of commit b1883bb to the eco stage, then the eco route stage and the
+hold swap stage of commit 95e8e86; *Rebuild with the routing and timing
+fixes* in ``runs/``). Its detailed route ends with no router violation, and
+its timing was repaired on the routed and extracted wires. The views and
+reports were made from it with the scripts of commit 95e8e86, on the
+parasitics that the final stage extracted (*Hand-off views and Gray-bus
+report on the final layout* in ``runs/``). The platform has one set of
 extraction rules, and that SPEF is the same as the sign-off's own extraction
 at SS, TT and FF.
 
@@ -153,7 +154,7 @@ inside the block. The insertion delay is the latest arrival at a register or
 SRAM clock pin, measured from the clock pin with the 5% late derate of the
 constraints, and the skew is the spread of those arrivals.
 
-.. list-table:: Clock trees of the delivered layout (``python3 scripts/layout_check.py clock_tree``, scripts of commit 18ff760)
+.. list-table:: Clock trees of the delivered layout (``python3 scripts/layout_check.py clock_tree`` in ``make own-checks``, commit 95e8e86)
    :header-rows: 1
 
    * - Clock
@@ -162,42 +163,44 @@ constraints, and the skew is the spread of those arrivals.
      - Insertion, FF
      - Skew, FF
    * - ``core_clk``
-     - 555.7 ps
-     - 137.1 ps
-     - 388.3 ps
-     - 104.0 ps
+     - 463.2 ps
+     - 63.7 ps
+     - 307.7 ps
+     - 47.2 ps
    * - ``lane0_clk``
-     - 177.1 ps
-     - 18.2 ps
-     - 106.2 ps
-     - 6.4 ps
+     - 176.9 ps
+     - 17.6 ps
+     - 108.9 ps
+     - 9.0 ps
    * - ``lane1_clk``
-     - 178.9 ps
-     - 10.1 ps
-     - 117.4 ps
+     - 174.3 ps
      - 17.4 ps
+     - 107.9 ps
+     - 9.3 ps
    * - ``lane2_clk``
-     - 186.6 ps
-     - 24.1 ps
-     - 112.2 ps
-     - 9.7 ps
-   * - ``lane3_clk``
      - 179.1 ps
-     - 27.6 ps
-     - 106.3 ps
-     - 8.9 ps
+     - 19.4 ps
+     - 111.1 ps
+     - 10.0 ps
+   * - ``lane3_clk``
+     - 197.7 ps
+     - 27.0 ps
+     - 125.3 ps
+     - 17.1 ps
    * - ``cfg_clk``
-     - 372.0 ps
-     - 31.5 ps
-     - 259.6 ps
-     - 22.2 ps
+     - 347.2 ps
+     - 19.3 ps
+     - 244.2 ps
+     - 12.7 ps
 
 The specification asks for at most 350 ps of insertion and 80 ps of skew on
 the core tree and on each lane tree. The lane trees meet both at both
-corners, and ``cfg_clk`` has no limit. The core tree misses both on this
-layout, and its latest sink is an SRAM clock pin. A transport layer whose
-clock is matched to 350 ps of insertion therefore sees the block's core
-registers up to 206 ps late at SS. The timing models carry the
+corners, and ``cfg_clk`` has no limit. The core tree meets its skew limit at
+both corners and its insertion limit at FF, but misses the insertion limit
+at SS by 113.2 ps; its latest sink is a register of lane 0's deskew store at
+the west end. A transport layer whose clock is matched to 350 ps of
+insertion therefore sees the block's core registers up to 113 ps late at
+SS. The timing models carry the
 insertion of each clock as ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs, without derate.
 
@@ -283,7 +286,7 @@ and a clock-to-output arc is the latest arrival at the pin, as a table over
 the load. At every port the models agree with the block's own timing within
 the tolerance below.
 
-.. list-table:: Models against the block (``make views``, scripts of commit 18ff760)
+.. list-table:: Models against the block (``make views``, commit 95e8e86)
    :header-rows: 1
 
    * - Figure
@@ -293,14 +296,14 @@ the tolerance below.
      - 241
      - 241
    * - largest setup difference, model less block
-     - +2.54 ps (``usb4_bw_req``)
-     - +2.44 ps (``usb4_bw_req``)
+     - +2.84 ps (``usb4_bw_req``)
+     - +2.25 ps (``usb4_bw_req``)
    * - largest hold difference at an input
      - under 0.01 ps
      - under 0.01 ps
    * - output hold, model less block
-     - up to +24.8 ps (``reg_ack``)
-     - up to +13.9 ps (``reg_ack``)
+     - up to +22.85 ps (``usb4_tx_data[33]``)
+     - up to +12.17 ps (``usb4_tx_data[33]``)
 
 The comparison times each of the 241 data ports twice under
 ``scripts/views/ports.sdc``: once in the block's netlist with its SPEF, and
@@ -312,7 +315,8 @@ extracted wire of the port net by a lumped load on the output buffer, which
 on these short nets moves the delay by well under 5 ps. The FF model timed
 against the block at SS missed at 377 port figures, and an SS model with one
 setup arc raised by 6 ps missed at that port (*Hand-off views and Gray-bus
-report on the routed bus-port layout* in ``runs/``).
+report on the routed bus-port layout* in ``runs/``; that check of a bad input
+was not repeated on this layout).
 
 Note these limits of the models when you use them:
 
@@ -321,7 +325,7 @@ Note these limits of the models when you use them:
   block's latest and earliest arrival at that pin. Time hold at the
   ``usb4_*`` and ``reg_*`` outputs flat, or leave that difference as
   margin.
-* At the outputs the models are optimistic for setup by 0.3 to 2.5 ps,
+* At the outputs the models are optimistic for setup by up to 2.9 ps,
   because the output arcs see a lumped load where the block sees the
   extracted port net. Keep that as margin on the USB4 and register port
   outputs.
@@ -390,7 +394,7 @@ final layout with its SPEF, at SS and FF, and writes
 ``build/flow/gray_report.txt``. The copy in ``runs/gray_report.txt`` comes
 from the delivered layout.
 
-.. list-table:: Gray pointer buses (``make gray-report``, scripts of commit 18ff760)
+.. list-table:: Gray pointer buses (``make gray-report``, commit 95e8e86)
    :header-rows: 1
 
    * - Figure
@@ -398,12 +402,12 @@ from the delivered layout.
      - FF
      - Limit
    * - worst bit
-     - 170.2 ps (``lane1_read``)
-     - 84.7 ps (``lane1_read``)
+     - 122.2 ps (``lane1_write``)
+     - 63.8 ps (``lane1_write``)
      - 700 ps
    * - largest skew within a bus
-     - 72.3 ps (``lane2_read``)
-     - 32.7 ps (``lane2_read``)
+     - 40.0 ps (``lane1_write``)
+     - 19.0 ps (``lane1_write``)
      - 150 ps
 
 Every bus meets both limits at both corners. Both flops of every bit lie

@@ -345,3 +345,18 @@ SS and FF after the tree.
        (eco route stage unfinished); rtl check passes
      - 205,431 cells at synthesis
      - *Rebuild with the routing and timing fixes*
+   * - eco route, hold swap and final views of the rebuild
+     - same netlist, eco route stage of commit 39cc208, hold swap stage of
+       commit 95e8e86
+     - eco route to no router violation (60 min), one threshold swap,
+       final views and GDS; Gray-bus report, hand-off views and own checks
+     - +30.08 (routed, extracted)
+     - 0
+     - +3.49 ps (FF, func); shift: -31.22 ps at SS at a scan input (3
+       endpoints)
+     - 0
+     - 0 router violations; sign-off command's DRC and LVS in
+       *Whole sign-off run on the final layout*
+     - 235,766 cells
+     - *Rebuild with the routing and timing fixes*; *Hand-off views and
+       Gray-bus report on the final layout*

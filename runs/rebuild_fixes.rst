@@ -232,7 +232,76 @@ routes it from its guides. Started with the pin named ahead
 (``ECO_ROUTE_PINS``), it found 1,819 violations in its first step (about 50
 minutes, with the rtl check and 15 GB of swap beside it) and passed the point
 of the stop, at 1,365 violations at 40% of step 4 after 14 minutes; it was
-then stopped unfinished, so no ``eco_route.odb`` exists yet.
+then stopped unfinished.
+
+The next run, from a checkout of commit 39cc208 with the same stage scripts,
+
+.. code-block:: text
+
+   ECO_ROUTE_PINS='u_deskew_unpack.g_lane\[3\].u_store.g_entry\[2\].entry_pair\[15\]$_DFF_P_/SE' make gds
+
+ran the stage alone on the machine and ended with no router violation in
+59.8 minutes (``build/flow/eco_route.log``):
+
+.. code-block:: text
+
+   eco_route: wires of net42051 taken off for pin u_deskew_unpack.g_lane\[3\].u_store.g_entry\[2\].entry_pair\[15\]$_DFF_P_/SE
+   eco_route: 2838 violations left by the eco stage, from build/flow/eco_drc.rpt
+   [INFO DRT-0267] cpu time = 03:27:48, elapsed time = 00:23:32, memory = 44314.76 (MB), peak = 47707.76 (MB)
+   eco_route: 1819 violations in the routes read in
+   route: step 4 done in 28.3 min, 900 violations
+   route: step 5 done in 1.1 min, 6 violations
+   route: step 6 done in 0.3 min, 0 violations
+   eco_route: 0 routing violations after the repair
+
+The router's peak was 47.7 GB, with up to 15 GB of swap in use. The wire
+length is 1.696 m (M2 0.382 m, M3 0.545 m, M4 0.449 m, M5 0.093 m, M6
+0.224 m, M7 0.003 m). Extracted (``eco_route_extract.log``, 5.5 minutes),
+the database has setup +30.08 ps at SS and hold -0.07 ps at FF, at one
+endpoint:
+
+.. code-block:: text
+
+   Startpoint: g_engine[0].u_slice_engine.u_pixel_stage.row_fill[24]$_DFFE_PP_
+   Endpoint: g_engine[0].u_slice_engine.u_pixel_stage.g_ring[0].u_ring.u_macro
+   Corner: fast
+     247.50  clock network delay (propagated)
+      24.87  310.71 ^ hold45593/Y (BUFx2_ASAP7_75t_R)
+      18.67  334.69 v g_engine[0].u_slice_engine.u_pixel_stage.cell_39/Y (INVx1_ASAP7_75t_L)
+     335.69  data arrival time
+     298.74  clock network delay (propagated)
+       8.00  clock uncertainty
+     -20.98  clock reconvergence pessimism
+      50.00  library hold time
+     335.76  data required time
+      -0.07  slack (VIOLATED)
+
+The eco stage had repaired this pin with a hold buffer to its 5 ps margin on
+estimated wires; the eco route then moved the path's nets. The 50 ps hold
+time is the SRAM's typical-only model, used at every corner.
+
+Hold swap stage
+---------------
+
+A hold buffer here would need another route, so ``make hold_swap``
+(``flow/hold_swap.tcl``, commit 95e8e86) repairs such misses by threshold
+swaps, which keep every wire: in the kit, the RVT, LVT and SLVT views of all
+212 cells have the same outline and pin shapes (their LEF differs only in
+the implant obstructions). On the eco route's database and SPEF it swapped
+one cell in 3.6 minutes (``build/flow/hold_swap.log``):
+
+.. code-block:: text
+
+   hold_swap: before: setup WNS 30.08 ps, hold WNS -0.07 ps
+   hold_swap: round 1, 1 endpoints under 2.0 ps
+   hold_swap: g_engine[0].u_slice_engine.u_pixel_stage.cell_39 INVx1_ASAP7_75t_L -> INVx1_ASAP7_75t_R, g_engine[0].u_slice_engine.u_pixel_stage.g_ring[0].u_ring.u_macro/wd_in[24] hold -0.07 -> 4.10 ps, setup WNS 30.08 ps
+   hold_swap: round 2, 0 endpoints under 2.0 ps
+   hold_swap: after 1 swaps: setup WNS 30.08 ps, hold WNS 3.49 ps
+
+The final stage (3.1 minutes, fillers and decaps, final views and SPEF) and
+the GDS stream (27 s) followed. These figures are OpenROAD's, in the func
+constraints with the scan enable released; the sign-off command's own
+timing follows below.
 
 Rtl check on the rebuild's netlist
 ----------------------------------
@@ -270,5 +339,8 @@ holds scan_en at 0.
 Not run yet
 -----------
 
-The eco route stage to its end, the final views, the GDS and the sign-off
-command on the whole.
+The shift constraints were not read by any repair stage, so the final
+layout misses hold at three scan inputs in ``shift`` (*Hand-off views and
+Gray-bus report on the final layout*). The scan input hold stage of commit
+921c50a has been tried only without its route. The sign-off command's run
+on this layout is recorded in *Whole sign-off run on the final layout*.
