@@ -386,6 +386,12 @@ module allanite_dsc_tb;
   task automatic reg_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit refused);
     int waited;
+    // Drive the port 1 ps after the clock edge that the caller waited on.
+    // These task assignments run as blocking ones in Verilator, so without
+    // the delay a request made in a clock edge's time step reaches some
+    // flops of that edge and not others, and the bench's result rests on
+    // the evaluation order of the netlist.
+    #0.001;
     reg_req <= 1'b1;
     reg_write <= write;
     reg_addr <= address;
@@ -399,6 +405,7 @@ module allanite_dsc_tb;
     read_data = reg_rdata;
     refused = reg_err;
     last_wait = waited;
+    #0.001;
     reg_req <= 1'b0;
     reg_write <= 1'b0;
     reg_wdata <= 32'h0;
