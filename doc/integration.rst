@@ -416,27 +416,41 @@ inside the block, so these figures do not depend on the top.
 What was run
 ------------
 
-``make views`` and ``make gray-report`` ran on the delivered layout, and the
-clock-tree check above ran on it at SS and FF. The views were read back as
-follows: the GDS in KLayout (one top cell, outline equal to the die), the
-abstract and both models in a small OpenROAD top that places the block and
-times its ports, and the netlist, both SPEF files and both SDC files in
-OpenSTA. The ``func`` SDC view gives the sign-off's figures of this layout at
-SS (setup -158.8 ps, hold -39.5 ps), and the ``shift`` view gives +367.1 ps
-of setup and -39.5 ps of hold slack.
+``make views``, ``make gray-report`` and ``make own-checks`` ran on the
+delivered layout at commit 95e8e86 (*Hand-off views and Gray-bus report on
+the final layout* in ``runs/``). The views were read back as follows: the GDS
+in KLayout (one top cell, outline equal to the die), the abstract and both
+models in a small OpenROAD top that places the block and times its ports,
+and the netlist, the SPEF and both SDC files in OpenSTA. The ``func`` SDC
+view gives setup +30.08 ps and hold +9.53 ps at SS, and the ``shift`` view
+gives setup +368.16 ps and hold -30.81 ps at SS, the miss at the scan inputs
+listed below.
+
+The sign-off command's whole run on this layout (*Whole sign-off run on the
+final layout* in ``runs/``) was stopped unfinished when its machine was shut
+down. Before the stop it passed DRC (no rule that stock blocks keep is
+broken), LVS (every pin and port on its net, no short between the supplies),
+the electrical, power, IR-drop, grid and macro checks and every setup and
+func hold check, and it found the shift hold miss at the scan inputs. Its
+routing, clocks, sdc, constrained and exceptions checks had not reported,
+and it gave no verdict. The static drop figures on this page are therefore
+still those of the bus-port layout.
 
 No top was routed to the pins, no supply grid was joined to the straps, and
 no top-level DRC, LVS or IR-drop analysis was made. The models were not
-compared with the block in ``shift``. ``make signoff``, which runs both
-targets after the own checks, has not been run whole since they were added.
+compared with the block in ``shift``, and the bad-input cases of the model
+comparison were run on the bus-port layout only.
 
 These remain open for integration:
 
-* The route of this layout is unfinished, so its timing, DRC and LVS fail
-  (*Sign-off run on the routed bus-port layout*), and the views must be built
-  again from a clean route.
-* The core tree's insertion delay and skew exceed the specification, which
-  moves the USB4 budgets against the transport layer.
+* Hold in ``shift`` misses by up to 31.7 ps at three scan inputs, from
+  ``scan_in[5]`` at worst. The scan input hold stage (``make scan_hold``)
+  repairs them but has not yet run whole, and the delivered database was
+  lost with its machine, so the views must be built again from the rebuilt
+  layout.
+* The core tree's insertion delay (463.2 ps at SS) exceeds the
+  specification's 350 ps, which moves the USB4 budgets against the
+  transport layer; its skew is within 80 ps.
 * The SRAMs have no layout, and their timing rests on a typical view only.
 * The hold through the models at the outputs is optimistic, as described
   above.

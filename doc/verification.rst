@@ -51,7 +51,9 @@ Bench structure
        lane that ends. Skew is part of the streams.
    * - register driver
      - Holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` until
-       ``reg_ack`` and records ``reg_err`` and the answer time. It plays
+       ``reg_ack`` and records ``reg_err`` and the answer time. It changes
+       the port 1 ps after a ``cfg_clk`` edge, never in the edge's own time
+       step. It plays
        ``regs.hex`` and reads core registers again while they are refused.
        It fails a ``reg_ack`` longer than one cycle, and ``reg_err`` or
        ``reg_rdata`` other than 0 without ``reg_ack``.
@@ -416,9 +418,9 @@ prints these lines for the survivors::
 
     survivor 2 (all): rtl/slice_engine.sv:1083: g_engine[1].u_slice_engine.u_bp_search.ctx[0] stuck at 0 ...
     survivor 5 (all): rtl/pixel_stage.sv:393: 'write_go | read_claim' stuck at 1 in 'if (core_rst) begin' ...
-    survivor 6 (all): rtl/reg_core.sv:173: bit 29 of 'count[index] & {32{addr_core == 3'(index)}}' stuck at 0 ...
+    survivor 6 (all): rtl/reg_core.sv:180: bit 29 of 'count[index] & {32{addr_core == 3'(index)}}' stuck at 0 ...
     survivor 9 (all): rtl/reconstruct.sv:89: ...u_reconstruct.positive stuck at 0 in '~positive' ...
-    survivor 106 (control): rtl/slice_engine.sv:1397: 's3_entry.valid && s3_entry.position == 2'd2' stuck at 1 ...
+    survivor 106 (control): rtl/slice_engine.sv:1413: 's3_entry.valid && s3_entry.position == 2'd2' stuck at 1 ...
     survivor 107 (control): rtl/pps_check.sv:372: 'need != 20'd0' stuck at 0 ...
     survivor 109 (control): rtl/reg_cfg.sv:345: u_reg_port.u_cfg.g_code_errors[3].clear inverted ...
     survivor 110 (control): rtl/packet_reader.sv:57: u_core_rst_sync.stage[2] stuck at 1 in 'if (core_rst) begin' ...
@@ -487,3 +489,16 @@ diagnosed and fixed rather than removed:
 * ``test=reset_alone`` reset lane 3 across the SR that frame 9 needed. The
   link layer specification says that such a frame is skipped, so the run's
   expectation was wrong, not the RTL. The reset now ends before that SR.
+
+One run failed on the synthesized netlist in the sign-off command's gate
+simulation, and the cause was in the bench (*Whole sign-off run on the final
+layout* in ``runs/``):
+
+* ``test=reset_sweep`` counted 30 errors ``reg_err or reg_rdata set without
+  reg_ack``. The register-port task raised ``reg_req`` in the time step of a
+  ``cfg_clk`` edge, with assignments that Verilator runs as blocking ones in
+  a task, so the flop behind ``reg_err`` sampled the request on that edge
+  and the flop behind ``reg_ack`` did not. The task now drives the port 1 ps
+  after the edge that it waited on (commit edc1e8f), and every run passes on
+  the synthesized netlist from all four starts. The final netlist has not
+  been simulated with the change yet.

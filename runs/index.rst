@@ -360,3 +360,16 @@ SS and FF after the tree.
      - 235,766 cells
      - *Rebuild with the routing and timing fixes*; *Hand-off views and
        Gray-bus report on the final layout*
+   * - whole sign-off run on the final layout
+     - same layout, checkout of commit 95e8e86
+     - ``signoff run -j 10 --record``, stopped unfinished by the machine's
+       shutdown (no verdict); the layout was lost with the machine
+     - every setup check passes
+     - 
+     - func hold passes; shift -31.1 ps (SS), -31.7 ps (TT), -31.6 ps (FF)
+       at scan inputs
+     - 
+     - DRC and LVS pass (only rules that stock blocks break); gatesim fails
+       on a bench race; routing, clocks and later checks not reached
+     - 
+     - *Whole sign-off run on the final layout*

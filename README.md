@@ -5,113 +5,162 @@ takes four DisplayPort HBR3 lanes from the receive PHY, compresses the video
 with VESA DSC 1.2 in two slice engines of three slice contexts each, and sends
 the compressed stream as tunneled packets on a 64-bit credit link to the USB4
 transport layer. It is implemented flat in ASAP7 at an 850 MHz core clock with
-30 SRAM macros.
+30 SRAM macros, about 205,000 cells at synthesis, in a die of 696.6 by
+139.3 um.
 
-![Routed layout](runs/routed.png)
+![Final layout](runs/routed.png)
 
-The picture is the routed layout of the rebuild (`make route` and
-`make route-picture` with the flow of commit b1883bb), die 696.6 by 139.3 um:
+The picture is the final routed layout of the rebuild, drawn from the hold
+swap stage's database (flow of commit 95e8e86; `scripts/route_def.tcl` with
+`ROUTE_DB=build/allanite_dsc/hold_swap.odb`, then `scripts/route_image.py`):
 signal wires on M4 to M6 in grey, the 30 SRAMs in blue along the north edge
 with the channels between their columns, clock wires from M4 up in pink and
-the double-width clock trunks next to the clock ports in dark red. Its route
-ends with no router violation; its eco stage and final views are not yet
-done.
+the double-width clock trunks from the clock ports in dark red. Its route
+ends with no router violation.
 
 ## Status
 
-**Not signed off.** The RTL is frozen at commit e419fc7 (its RTL is that of
-commit 810a092) and was changed after the freeze only for design-review
-finding S1 (commit 894c592, copies of two high-fanout valid flags). It passes
-its testbench bit-exactly against the reference model and meets the coverage
-and mutant bars. The last whole `make signoff` ran on the bus-port layout of
-commit a31d1b0's flow at commit fe85170 (*Sign-off run on the routed bus-port
-layout* in `runs/`): seventeen checks passed, and routing, DRC, LVS,
-electrical, clocks, slack and the core clock tree missed on a route that had
-stopped after its first iteration. Every miss is in `signoff/pending` with its
-figure.
+**Not signed off.** No whole `make signoff` has reached its verdict on the
+final layout, and the block has known misses (Open items).
 
-The netlist synthesized at commit e2cb3b8, with the flow of commit 49435e4,
-was routed to 18 router violations in two budgeted stages (`make route`,
-*Route of the present netlist* in `runs/`): 15 M4 spacing markers, one at
-the lowest read-data pin of each SRAM that stands on another, and three
-rect-only markers where the double-width core clock trunk met a via on M5.
-Routed and extracted, it has setup -6.55 ps at SS (one endpoint) and hold
--51.77 ps at FF (`make eco` at commit c473bf0, its extraction session). The
-eco stage's repairs on it (345 design-repair buffers, 306 hold buffers)
-made the legalizer move neighbouring cells, 3,283 nets lost their wires, and
-the eco route found 22,299 violations; that run was stopped and wrote no
-final database (*Eco stage on the routed present netlist*). None of the
-sign-off figures below is of that layout.
+- The last whole sign-off run (`signoff run signoff/allanite_dsc.toml -j 10
+  --record` at commit 95e8e86, on the final layout) was stopped unfinished
+  when its machine was shut down, with no verdict and no report kept (*Whole
+  sign-off run on the final layout* in `runs/`). Before the stop, 17 checks
+  passed, and DRC, LVS and the electrical check found nothing and failed
+  only on their pending rows, which are now removed; slack was open only
+  on hold in `shift` at three scan inputs; gatesim failed on a race in the
+  bench; routing, clocks, sdc, constrained, exceptions, faults and goals had
+  not reported.
+- The final layout and the whole build folder were lost with that machine.
+  The make chain rebuilds them from the committed flow, but it takes about
+  nine hours on this machine (see Rebuild), longer than one working session,
+  and was started again from commit 733ad67, whose flow is that of the lost
+  layout.
+- `signoff run --release` has not been run, and release 1.0 has not been
+  made (see Release 1.0).
 
-The flow of commit b1883bb rebuilds the design with the fixes for those
-causes (*Rebuild with the routing and timing fixes*): synthesis drops flops
-that nothing reads, for the rtl check's 38 differences (205,431 cells);
-stacked SRAMs stand four M4 tracks apart; the trunk rule doubles width only
-on M6 and M7; a register group behind a clock gate is balanced ahead of the
-gate, so the gates no longer see the clock 200 to 280 ps early; slew is
-repaired after the scan re-stitch; and the eco stage locks unchanged cells
-when it legalizes and releases the scan inputs' case analysis for its
-design repair. That rebuild reaches the global routes at setup -9.51 ps, TNS
--0.013 ns and hold -6.41 ps at FF without overflow (25.5% of resources), with
-no clock-gate enable among the worst paths. Its first detailed-route stage
-ends with 8,086 violations after 2 steps (115 minutes, `make
-route_initial`, commit b1883bb), and the repair stage ends with no router
-violation after 5 steps (85 minutes, `make route`, same flow). Routed and
-extracted, it has setup +5.18 ps at SS and hold -11.05 ps at FF in
-OpenROAD. The eco stage's repairs (302 design-repair buffers, the scan
-inputs among them, and 89 hold buffers) bring that to +23.19 ps and
-+0.03 ps on the extracted wires, but their 744 rerouted nets left 2,838
-router violations when the stage's 60-minute budget ended after one repair
-step (`make eco`, same flow). The eco route stage that goes on from there
-(`make eco_route`) stopped once with DRT-1231 at a scan-enable net that the
-repair had not touched, and its retry, which routes that net afresh, passed the
-point of that stop (1,365 violations at 40% of its first repair step) and
-was then stopped unfinished. The sign-off's rtl check passes on
-the rebuild's netlist (`signoff --only rtl`, commit 58a0dbd).
+The RTL is frozen at commit e419fc7 (its RTL is that of commit 810a092) and
+was changed after the freeze only for design-review finding S1 (commit
+894c592, copies of two high-fanout valid flags). The planned size was
+corrected from the requirements' estimate of about 50,000 cells to about
+205,000 at synthesis, because each slice engine needs about 90,000 cells
+with NUM_ENGINES at its minimum of 2 (*Specification*, section Trial synthesis).
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Coding rate, 6 slices at full link rate | at least 1,080 Mpixel/s | 1,674.2 Mpixel/s | `tb/run_bench.sh`, `test=workload`, commit e1dfbd3 | met |
-| Acceptance run: +-300 ppm, downspread, 8 symbols of skew, bit-exact | within 50,000 core cycles | met, no overflow | `test=acceptance`, commit e1dfbd3 | met |
-| Testbench | every run passes | 12 of 12 runs pass, on the RTL and on both netlists | `make signoff`, commit fe85170 | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 16 of 20 | `make signoff`, commit fe85170 | met |
-| Coverage | 90% of lines and branches | 99.2% lines, 98.4% branches | `signoff --only coverage`, commit 1f190f3; passes in `make signoff`, commit fe85170 | met |
-| Setup at SS, 5% OCV, 850 MHz | WNS 0 at sign-off | -158.8 ps at SS in func, 742 of 89,594 endpoints (bus-port layout); -6.55 ps, one endpoint, on the routed and extracted present netlist (OpenROAD, not the sign-off command); -9.51 ps, TNS -0.013 ns on the global routes of the rebuild; on the rebuild's routed and extracted wires +5.18 ps, and +23.19 ps after the eco stage's repairs with 2,838 router violations still open (OpenROAD) | `make signoff`, commit fe85170; `make eco` extraction, commit c473bf0; `make grt` and `make eco`, flow of commit b1883bb | open |
-| Hold at SS and FF | 0 | -39.5 ps (SS), -61.2 ps (FF, 1,416 endpoints) at sign-off; -51.77 ps at FF on the routed and extracted present netlist; -6.41 ps at FF on the global routes of the rebuild; -11.05 ps at FF on its routed and extracted wires, +0.03 ps after the eco stage's repairs (OpenROAD) | same runs | open |
-| Cells | planned size corrected to about 205,000 at synthesis (two engines of about 90,000 each; the requirements estimated about 50,000) | 205,670 at synthesis; 205,431 in Yosys's count at the rebuild's synthesis (size check not run on it) | `signoff run --only size` on `make synth` of commit 894c592; `make synth`, commit b1883bb | met |
-| Die area | at most 97,051 um2 (outline at RTL freeze) | 97,050 um2, held by the floorplan (52.3% starting utilization for the rebuild's netlist) | `make floorplan`, commit b1883bb | met |
-| Outline | 5:1, 52% starting utilization | 696.6 x 139.3 um die (97,050 um2), 51.9% at the floorplan of the frozen netlist | `make floorplan`, commit e419fc7 | met, but taller than planned |
+| Coding rate, 6 slices at full link rate | at least 1,080 Mpixel/s | 1,674.2 Mpixel/s | `test=workload` of the bench check, `signoff run --only bench,coverage,mutants`, commit edc1e8f | met |
+| Acceptance run: +-300 ppm, downspread, 8 symbols of skew, bit-exact | within 50,000 core cycles | met, no overflow | `test=acceptance`, same run | met |
+| Testbench on the RTL | every run passes | 12 of 12 runs | same run; `make bench`, same commit | met |
+| Testbench on the netlists (gatesim) | every run passes on the synthesized and the final netlist | `test=reset_sweep` failed on the synthesized netlist (30 errors) from a race in the bench's register-port task; with the task driving 1 ps after the clock edge every run passes on the synthesized netlist from all four starts; the final netlist is being rebuilt | whole sign-off run, commit 95e8e86 (stopped); `signoff run --only gatesim`, commit edc1e8f | open |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 16 of 20 | `signoff run --only bench,coverage,mutants`, commit edc1e8f | met |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.7% of branches | same run | met |
+| Setup at SS, 5% OCV, 850 MHz | WNS 0 at sign-off | every setup check passes in func and shift at SS, TT and FF; +30.08 ps at SS in func in OpenSTA on the final views | whole sign-off run, commit 95e8e86 (stopped); `make views`, commit 95e8e86 | met |
+| Hold at SS, TT and FF | 0 | func: every check passes (+3.49 ps at FF in OpenROAD); shift: -31.1 ps at SS, -31.7 ps at TT, -31.6 ps at FF, from `scan_in[5]` (3 endpoints at FF) | whole sign-off run, commit 95e8e86 (stopped); `make hold_swap`, commit 95e8e86 | open |
+| Cells | planned size corrected to about 205,000 at synthesis | 205,431 in Yosys's count; size check passes | `make synth`, commit b1883bb; whole sign-off run, commit 95e8e86 (stopped) | met |
+| Die area | at most 97,051 um2 (outline at RTL freeze) | 97,050 um2, held by the floorplan (52.3% starting utilization) | `make floorplan`, commit b1883bb; goals check not reached | met |
 | Pins on their edges, lanes in PHY order in their quarters | | met, and the check's three planted faults caught | `make check-floorplan`, commit b1883bb | met |
-| Lane receivers inside their quarters | | met | `make report`, commit 810a092 | met |
-| SLVT share | at most 28% of cells | 5.5% of 237,157 cells on the final database | `make signoff`, commit fe85170 | met |
-| Core clock tree | skew 80 ps, insertion 350 ps | 137.1 ps skew, 555.7 ps at SS; 104.0 ps, 388.3 ps at FF (extracted wires of the unfinished route); at the tree stage of the present flow 377.9 to 439.4 ps and 61.5 ps of skew at SS, the best of three attempts (placement estimates) | `make signoff`, commit fe85170; `make cts`, commit acb1291 | open |
-| Lane clock trees | skew 80 ps, insertion 350 ps | at most 27.6 ps skew and 186.6 ps at SS; within limits at FF | same run | met |
-| Gray pointer buses | 700 ps, 150 ps skew | worst 170.2 ps, skew 72.3 ps at SS; 84.7 ps, 32.7 ps at FF | same run; `make gray-report` on the same layout, commit 18ff760 (`runs/gray_report.txt`) | met |
-| Global route | no overflow | no overflow, 25.5% of resources, rebuild | `make grt`, commit b1883bb | met |
-| Detailed route, DRC, LVS, antennas | clean | present netlist: 18 router violations after both route stages (15 M4 spacing markers at stacked SRAMs, 3 rect-only markers on the core clock trunk), 22,299 after the stopped eco route; rebuild with both causes fixed: 8,086 violations after the first route stage, none after the repair stage, 2,838 after the eco stage's repairs, eco route stage not finished; DRC and LVS not run on either; on the bus-port layout DRC broke 14 rules beyond a stock block's and LVS found 3,588 shorts, which join VDD and VSS only through signal nets | `make route`, commit 49435e4; `make eco`, commit c473bf0; `make route_initial`, `make route` and `make eco`, flow of commit b1883bb; `make signoff`, commit fe85170 | open |
-| Gate simulation of every bench run | pass | pass on the synthesized and the final netlist of the bus-port layout; pass on the present synthesized netlist and its global-routed database | same run; `signoff --only equiv,gatesim` on `make grt` of commit e2cb3b8 | met |
-| Power at TT, workload | reported | 267.4 mW (207.4 mW of standard cells, 2 mW for each SRAM) | same run | reported |
-| Static IR drop | at most 3% per rail | 1.01% (VDD), 0.83% (VSS) | same run | met |
-| Four-state simulation: no control output unknown after reset | | pass on the synthesized netlist (the RTL does not compile in Icarus 13) | same run | met on the netlist |
-| Scan shift through all 16 chains at 200 MHz | | pass, 43,659 flops, final netlist | same run | met |
-| Routing layers | M1 to M7 | set, nothing above M7 | `make check-floorplan` | met |
+| SLVT share | at most 28% of cells | 4.3% of 224,935 cells | `make own-checks`, commit 95e8e86 | met |
+| Core clock tree | skew 80 ps, insertion 350 ps | skew 63.7 ps, insertion 463.2 ps at SS; 47.2 ps, 307.7 ps at FF | `make own-checks`, commit 95e8e86 | open (insertion) |
+| Lane clock trees | skew 80 ps, insertion 350 ps | at most 27.0 ps skew and 197.7 ps at SS | same run | met |
+| Clock-pin slew | 60 ps at TT | not judged on the final layout (clocks check not reached); 90.5 ps at 10 of 43,659 pins on the bus-port layout | `make signoff`, commit fe85170 | open |
+| Gray pointer buses | 700 ps, 150 ps skew | worst 122.2 ps, skew 40.0 ps at SS; 63.8 ps, 19.0 ps at FF (`lane1_write`) | `make gray-report`, commit de5f3e8 (`runs/gray_report.txt`) | met |
+| Global route | no overflow | no overflow, 25.5% of resources | `make grt`, commit b1883bb | met |
+| Detailed route | no router violation | 0 after the eco route (1,819 markers at its start) | `make eco_route`, commit 39cc208 | met |
+| DRC | no rule that stock blocks keep | passes; 90,134 markers, all in 17 rules that stock blocks break | whole sign-off run, commit 95e8e86 (stopped) | met |
+| LVS | every pin and port on its net | passes, no VDD-to-VSS short | same run | met |
+| Routing rules (sign-off command) | the technology LEF's rules | not judged on the final layout (check not reached) | same run | open |
+| Electrical: slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | passes | same run | met |
+| Power at TT, workload | reported | power check passes; its figure was not kept with the stopped run (267.4 mW on the bus-port layout, commit fe85170) | same run | reported |
+| Static IR drop | at most 3% per rail | passes; figure not kept (1.01% VDD, 0.83% VSS on the bus-port layout, commit fe85170) | same run | met |
+| Equivalence and RTL match of the final netlist | proved | equiv and rtl pass | same run | met |
+| Four-state simulation: no control output unknown after reset | | pass on the synthesized netlist (the RTL does not compile in Icarus 13) | `make own-checks`, commit 95e8e86 | met on the netlist |
+| Scan shift through all 16 chains at 200 MHz | | pass, 44,428 flops, final netlist | same run | met |
+| Hand-off views | models within 5 ps of the block at every port | +2.84 ps at SS, +2.25 ps at FF, at `usb4_bw_req` | `make views`, commit 95e8e86 | met |
+| Routing layers | M1 to M7 | nothing above M7 | `make check-floorplan`, commit b1883bb | met |
+| CI time | 20 minutes | 42 minutes (2,521 s) | CI run of commit 39cc208 | missed |
 
-The sign-off figures above come from the routed bus-port layout (stage scripts
-of commit a31d1b0) and from `make signoff` on it at commit fe85170; the
-routed and extracted figures come from `make route` of commit 49435e4 and the
-extraction of `make eco` at commit c473bf0; the global-route figures come
-from `make grt` of the rebuild at commit b1883bb, and the rebuild's routed
-figures from `make route` and `make eco` with that flow (this session's
-build; *Rebuild with the routing and timing fixes*). The open misses are
-listed in `signoff/pending`, and `runs/` records each run with its figures.
-The main open work: the rebuild's eco route stage (`make eco_route`, with
-its retry for DRT-1231), the final views, the Gray-bus report and hand-off
-views on them, and a whole `make signoff` with the release run; the core clock tree's insertion delay (about 90 ps
-over after three attempts) and a tree built on a wire model that matches its
-routes; the scan input nets, which only the eco stage repairs, since the tree
-repair stage still holds the scan inputs at 0; and CI time (61 minutes
-against 20 on the CI run of commit 60eaa84).
-ASAP7 states no antenna rules, so the antenna check has nothing to measure.
+The figures of commit 95e8e86 come from the rebuild's final layout: the flow
+of commit b1883bb to the eco stage, the eco route stage of commit 39cc208
+and the hold swap stage of commit 95e8e86 (*Rebuild with the routing and
+timing fixes*, *Hand-off views and Gray-bus report on the final layout*,
+*Whole sign-off run on the final layout* in `runs/`). That layout was lost
+with its machine; the layouts rebuilt from the same flow are meant to repeat
+it, since every stage runs at a fixed thread count. ASAP7 states no antenna
+rules, so the antenna check has nothing to measure.
+
+### Open items
+
+Each is in `signoff/pending` with its figures, where the sign-off command
+judges it:
+
+- **Shift hold at the scan inputs**, -31.7 ps at worst (TT). The func
+  constraints that every repair stage reads hold `scan_in` at 0, so no stage
+  saw the scan inputs' shift budgets, which count from the mean arrival of
+  the chain's clock; the first flop of chain 5 sees its clock 33.6 ps after
+  that mean. The scan input hold stage (`make scan_hold`, commit 921c50a)
+  gives them those budgets and inserts RVT hold buffers (3 buffers, +3.49 ps
+  in a trial of its repair alone); it has not run whole.
+- **Core clock insertion**, 463.2 ps at SS against 350 ps, after three
+  attempts (a built H-tree trunk, buffers every 100 um of tree wire, faster
+  and cloned clock gates). The latest sinks stand at the far ends of the
+  696.6 um strip; skew is within 80 ps.
+- **Gate simulation**: with the bench fix for the register-port race every
+  run passes on the synthesized netlist; the final netlist is being rebuilt
+  and has not been simulated with it.
+- **Routing rules and clock-pin slew** are not yet judged on the final
+  layout.
+- **CI time**: 42 minutes against 20. CI runs synthesis and placement of the
+  full-size netlist, which take most of that time on one core; a smaller
+  flow would drop the placed-database and early checks of the real block.
+- **The bench's eight surviving mutants** are listed in the verification
+  plan as equivalent or impractical to catch.
+- **Model hold at the outputs**: the Liberty models give the latest
+  clock-to-output arrival for hold too, so hold through them at the outputs
+  is optimistic by up to 22.85 ps (*Integration notes*).
+
+## Release 1.0
+
+Not made. Release 1.0 needs a whole `make signoff` and a `signoff run
+signoff/allanite_dsc.toml --release` on the same final layout, and neither
+has been run on a layout with every stage done. This section will give the
+release commit, what it contains and both verdicts once they exist.
+
+## Rebuild
+
+`make signoff` rebuilds every stage whose inputs changed and then runs the
+sign-off command, the own checks, the Gray-bus report and the views. On
+this machine (15 cores, 48 GB) the stages took these times in the rebuild
+recorded in *Rebuild with the routing and timing fixes* (`runs/`):
+
+| Stage | Time | Peak memory |
+| --- | --- | --- |
+| synthesis | 9.5 min | 2.3 GB |
+| floorplan, scan replacement, power grid | 4.9 min | |
+| global placement, scan stitching, detailed placement | 42.8 min | |
+| clock trees, tree repairs | 43.0 min | |
+| global route | 15.1 min | |
+| first detailed-route stage (`route_initial`) | 115 min | about 44 GB |
+| route repair stage (`route`) | 85 min | |
+| extraction and eco stage (`eco`) | 8 and 109 min | |
+| eco route stage (`eco_route`) and its extraction | 59.8 and 5.5 min | 47.7 GB |
+| hold swap stage | 3.6 min | |
+| scan input hold stage | not yet run whole | |
+| final stage and GDS | 3.1 min and under 1 min | |
+| whole sign-off run | about 3 h 20 min in the earlier whole runs (*Whole sign-off run on the first routed layout*) | 21 to 26 GB |
+
+That is about 8 h 25 min of stages before the scan input hold stage, and
+about 12 hours with the sign-off run. Each route stage stops within its
+time budget of 150 minutes (`ROUTE_BUDGET=` in minutes shortens it) and
+writes its database, so a stopped session loses one stage at most and
+`make signoff` resumes where it stopped, as long as `build/` is kept. The
+detailed route needs more memory than the machine's 48 GB: the router holds
+up to 1,024 finished workers of an iteration at once (*Route load* and
+*Route of the present netlist* in `runs/`). Before `make route` or
+`make signoff`, give the machine swap space, for example:
+
+    fallocate -l 32G /var/cache/swapfile && chmod 600 /var/cache/swapfile
+    mkswap /var/cache/swapfile && swapon /var/cache/swapfile
 
 ## Tools
 
@@ -155,29 +204,12 @@ only when the content of its inputs changes. The test command is `make test`.
 CI (`.ci/run`) runs the sign-off checks above and then `make test` in the
 background, on the cores beyond 8, while the flow runs through placement with
 its checks, and ends with `signoff run --early` on the placed database. It
-prints when each part ends. Its run of commit 54e5932 on the shared machine
-took 73 minutes (4,377 s) against 75 minutes (4,513 s) for the serial CI of
-commit 09707bb, and misses the 20-minute aim. That run gave the flow 15
-threads, which left the placement unchanged but made global placement 11
-minutes slower, so CI has gone back to 8 threads. The present script took
-61 minutes (3,657 s) on commit 60eaa84. The flow alone takes 52 to 67 minutes there, mostly in
-synthesis and global placement, which run on one core for most of their time.
-The top-level bench of `make test` repeats the twelve runs of the sign-off
-bench check (about 100 s), and stays because `make test` is the test command.
-*CI time* in `runs/` gives each part's time.
-
-The detailed route needs more memory than the machine's 48 GB: the router
-holds up to 1,024 finished workers of an iteration at once, and its resident
-memory peaked at 47.7 GB, with up to 18 GB more in swap (*Route load* and
-*Route of the present netlist* in `runs/`). Each route stage stops within its
-time budget of 150 minutes (`ROUTE_BUDGET=` in minutes shortens it) and writes
-its database, so a stopped session loses one stage at most; on this machine
-the first stage took 119 minutes and the repair stage 159 minutes, 34 of them
-to find its markers again after reading the database back. Before
-`make route` or `make signoff`, give the machine swap space, for example:
-
-    fallocate -l 32G /var/cache/swapfile && chmod 600 /var/cache/swapfile
-    mkswap /var/cache/swapfile && swapon /var/cache/swapfile
+prints when each part ends. Its run of commit 39cc208 took 42 minutes
+(2,521 s) against the 20-minute aim; synthesis and global placement of the
+full-size netlist, which run on one core for most of their time, take most
+of it. The top-level bench of `make test` repeats the twelve runs of the
+sign-off bench check (about 100 s), and stays because `make test` is the test
+command. *CI time* in `runs/` gives each part's time.
 
 ## Documents
 
