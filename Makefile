@@ -292,13 +292,23 @@ views:
 # Every stage is rebuilt where its inputs changed, then the sign-off command
 # and the own scripts run; the target fails where any of them fails.
 # SIGNOFF_ARGS passes options to the command, such as "-j 10 --record".
+# The own scripts, the Gray-bus report and the views only read the final
+# database, so they run beside the command, one after the other, and their
+# output goes to build/flow/handoff.log, printed when the command ends. The
+# command's routing check runs on one core for most of its three hours,
+# which leaves the other cores to them.
 SIGNOFF_ARGS ?=
 signoff: $(RESULTS)/final.gds
 	status=0; \
+	mkdir -p $(REPORTS); \
+	( handoff=0; \
+	  $(MAKE) own-checks || handoff=1; \
+	  $(MAKE) gray-report || handoff=1; \
+	  $(MAKE) views || handoff=1; \
+	  exit $$handoff ) > $(REPORTS)/handoff.log 2>&1 & handoff_job=$$!; \
 	signoff run signoff/allanite_dsc.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) gray-report || status=1; \
-	$(MAKE) views || status=1; \
+	wait $$handoff_job || status=1; \
+	cat $(REPORTS)/handoff.log; \
 	exit $$status
 
 early: $(RESULTS)/placed.odb

@@ -802,9 +802,14 @@ beside the DEF, so that the LEF paths resolve. The SRAMs have no layout in the
 platform and stay empty cells in the GDS.
 
 ``make signoff`` rebuilds every stage whose inputs changed, up to the GDS,
-then runs ``signoff run signoff/allanite_dsc.toml``, the project's own
-scripts (``make own-checks``), the Gray-bus report (``make gray-report``)
-and the hand-off views (``make views``), and fails where any of them fails.
+then runs ``signoff run signoff/allanite_dsc.toml`` and, beside it, the
+project's own scripts (``make own-checks``), the Gray-bus report (``make
+gray-report``) and the hand-off views (``make views``), one after the other,
+and fails where any of them fails. Those three only read the final database
+and write under ``build/``, and the command's routing check runs on one core
+for most of its time, so running them beside it saves their 50 minutes or
+so. Their output goes to ``build/flow/handoff.log`` and is printed after the
+command's verdict.
 
 Checks
 ------

@@ -195,7 +195,7 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
     make own-checks              # the project's own sign-off scripts
     make gray-report             # Gray pointer bus report of the final layout
     make views                   # hand-off views of the final layout, read back and compared
-    make signoff                 # everything above, then the whole sign-off and the own scripts
+    make signoff                 # everything above, then the whole sign-off with the own scripts beside it
     make signoff SIGNOFF_ARGS="-j 10 --record"   # the same, on 10 cores, writing runs/signoff.csv
     signoff run signoff/allanite_dsc.toml --only lock,design,bench,coverage,mutants
 
