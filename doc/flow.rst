@@ -699,7 +699,9 @@ count from the routed tree, and repairs in four steps:
    repair and kept up to 2.7 ns of slew.
 #. Hold is repaired to a margin of 5 ps with the RVT hold buffers
    (``HB1xp67`` to ``HB4xp67``), without giving up setup, and the buffers are
-   legalized.
+   legalized. For this repair the scan inputs are released and get their
+   shift hold budgets (see the scan input hold stage below), and they are
+   held at 0 again for the setup repair.
 #. Setup is repaired to a margin of 15 ps by threshold swaps, sizing and pin
    swaps only. The margin covers the cells that the legalizer moved aside,
    whose nets keep their extracted parasitics in the session although they
@@ -767,13 +769,21 @@ slack rises and the worst setup slack stays at or above the lower of its
 value before the stage and 10 ps. The clock path is left alone. The stage
 fails if any endpoint stays under 0 ps.
 
-No stage before this point times the scan inputs for hold, because the func
-constraints hold ``scan_in`` at 0 and the eco stage releases it only for its
-design repair. In ``shift`` each scan input is held for 0 ps after the mean
-arrival of its chain's clock, and a chain whose first flop sees its clock
-late misses: on the rebuild, the first flop of chain 5 sees it 33.6 ps after
-the mean, and hold there is -31.22 ps at SS, with two more chains just
-short. ``make scan_hold`` (``flow/scan_hold.tcl``) therefore reads the hold
+Up to the flow of commit 921c50a no repair timed the scan inputs for hold,
+because the func constraints hold ``scan_in`` at 0 and the eco stage released
+it only for its design repair. In ``shift`` each scan input is held for 0 ps
+after the mean arrival of its chain's clock, and a chain whose first flop
+sees its clock late misses: on the lost final layout, the first flop of
+chain 5 saw it 33.6 ps after the mean, and hold there was -31.22 ps at SS,
+with two more chains just short. The eco stage now gives the scan inputs
+these budgets for its hold repair; on the global routes of the rebuild on
+the new machine the same flop reads -43.38 ps under them, and two more
+scan inputs 0.79 and 1.39 ps, under the eco stage's margin (*Rebuild on a
+new machine*). The eco route and the hold swap move and change cells on
+those paths afterwards, so ``make scan_hold`` (``flow/scan_hold.tcl``)
+checks them again. Where every hold slack, the scan inputs' among them, is
+at or above its margin of 2 ps, it writes the database and the eco route's
+SPEF on unchanged, without a route. Otherwise it reads the hold
 swap stage's database with the eco route's SPEF, gives each scan input its
 shift hold budget in the func constraints (hold does not depend on the
 period), and repairs hold to 2 ps with the RVT hold buffers. The margin lies
@@ -787,11 +797,12 @@ route stage (``SCAN_HOLD_PINS`` names pins ahead). It writes
 ``scan_hold.odb``, then extracts it and times it again. The final stage reads
 that database, so the repairs and their routes are part of the chain.
 
-On the rebuild's hold swap database, the repair alone (the stage without
+On the lost build's hold swap database, the repair alone (the stage without
 its route, in a session of its own) found the three endpoints and inserted
 three hold buffers, which left func hold at +3.49 ps and setup at
 +30.08 ps on estimated wires for the new nets. The whole stage, with its
-route, has not run yet.
+route, has not run yet, and neither has the eco stage with the scan input
+budgets.
 
 ``flow/finish.tcl`` fills the empty sites with decaps and fillers of all three
 threshold flavours, since the placer takes the implant of each gap's

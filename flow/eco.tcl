@@ -90,10 +90,29 @@ report_check_types -max_slew -max_capacitance -max_fanout
 # are estimates here. The repair takes its hold buffers only from the least
 # leaky flavour, RVT here, so the RVT hold buffers are freed for this repair:
 # with only the LVT ones free it took BUFx2_ASAP7_75t_R throughout.
+#
+# The scan inputs get their shift hold budgets for this repair. The func
+# constraints hold scan_in at 0, so until now no repair saw hold at the scan
+# inputs: the final layout of commit 95e8e86 missed shift hold by 31.22 ps at
+# SS at the first flop of chain 5, whose clock arrives 33.6 ps after the
+# mean arrival that the shift budget counts from. In shift each scan input is
+# held for 0 ps after the mean arrival of its chain's clock
+# (constraints/shift.sdc); hold does not depend on the period, so the func
+# clocks serve, and the scan inputs get no setup budget here. They are held
+# at 0 again for the setup repair.
+unset_case_analysis [get_ports scan_in*]
+set chain_clocks {lane0_clk lane1_clk lane2_clk lane3_clk cfg_clk}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set clock [expr {$chain < 5 ? [lindex $chain_clocks $chain] : "core_clk"}]
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports "scan_in\[$chain\]"]
+}
+report_checks -path_delay min -from [get_ports scan_in*] -group_path_count 4 -digits 2
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R \
   */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 5
 set_dont_use $dont_use_cells
+report_checks -path_delay min -from [get_ports scan_in*] -group_path_count 4 -digits 2
+set_case_analysis 0 [get_ports scan_in*]
 
 # Legalize the new cells
 legalize_changed

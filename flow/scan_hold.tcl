@@ -26,12 +26,15 @@ read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 
 # Give the scan inputs their shift budgets
-# The func constraints hold scan_in at 0, so no stage before this one sees
-# hold at the scan inputs. In shift each input is held for 0 ps after the
-# mean arrival of its chain's clock (constraints/shift.sdc), and on the
-# rebuild the first flop of chain 5 sees its clock 33.6 ps after that mean,
-# 31.22 ps short at SS. Hold does not depend on the period, so the func
-# clocks serve, and the scan inputs get no setup budget here.
+# The func constraints hold scan_in at 0. In shift each input is held for
+# 0 ps after the mean arrival of its chain's clock (constraints/shift.sdc),
+# and on the final layout of commit 95e8e86, whose stages never saw that
+# budget, the first flop of chain 5 saw its clock 33.6 ps after that mean,
+# 31.22 ps short at SS. The eco stage now repairs hold under these budgets,
+# and this stage checks them again after the eco route and the hold swap,
+# which move and change cells on those paths. Hold does not depend on the
+# period, so the func clocks serve, and the scan inputs get no setup budget
+# here.
 unset_case_analysis [get_ports scan_in*]
 set chain_clocks {lane0_clk lane1_clk lane2_clk lane3_clk cfg_clk}
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -44,6 +47,24 @@ report_worst_slack -min
 report_tns -min
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
+
+# Pass the database on where nothing is under the margin
+# The eco stage repairs hold at the scan inputs under the same budgets, so
+# this stage normally finds nothing to repair. Where every hold slack, the
+# scan inputs' among them, is at or above the margin, the database and the
+# eco route's SPEF go on unchanged, without the hour that the route of new
+# nets takes.
+set hold_margin 2
+set hold_worst [sta::worst_slack -min]
+if {$hold_worst >= $hold_margin} {
+  puts [format "scan_hold: hold WNS %.2f ps is at or above the %d ps margin, nothing to repair" \
+    $hold_worst $hold_margin]
+  write_db $result_dir/scan_hold.odb
+  file copy -force $result_dir/eco_route.spef $result_dir/scan_hold.spef
+  puts "scan_hold: wrote $result_dir/scan_hold.odb and $result_dir/scan_hold.spef unchanged"
+  exit 0
+}
+puts [format "scan_hold: hold WNS %.2f ps is under the %d ps margin, repairing" $hold_worst $hold_margin]
 
 # Legalize only the new cells
 # Every cell that was placed before is locked, as in the eco stage, so that
@@ -75,7 +96,7 @@ proc legalize_new {} {
 global_route -start_incremental
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R \
   */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 2
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use_cells
 legalize_new
 check_placement -verbose

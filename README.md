@@ -85,8 +85,10 @@ of commit b1883bb to the eco stage, the eco route stage of commit 39cc208
 and the hold swap stage of commit 95e8e86 (*Rebuild with the routing and
 timing fixes*, *Hand-off views and Gray-bus report on the final layout*,
 *Whole sign-off run on the final layout* in `runs/`). That layout was lost
-with its machine; the layouts rebuilt from the same flow are meant to repeat
-it, since every stage runs at a fixed thread count. ASAP7 states no antenna
+with its machine. The rebuild from the same flow on the new machine repeats
+the recorded figures through the tree repairs, but its global route differs
+(see *Rebuild on a new machine* in `runs/`), so its later figures will not
+be those of the lost layout. ASAP7 states no antenna
 rules, so the antenna check has nothing to measure.
 
 ### Open items
