@@ -100,9 +100,11 @@ judges it:
   constraints that every repair stage reads hold `scan_in` at 0, so no stage
   saw the scan inputs' shift budgets, which count from the mean arrival of
   the chain's clock; the first flop of chain 5 sees its clock 33.6 ps after
-  that mean. The scan input hold stage (`make scan_hold`, commit 921c50a)
-  gives them those budgets and inserts RVT hold buffers (3 buffers, +3.49 ps
-  in a trial of its repair alone); it has not run whole.
+  that mean. The eco stage now repairs hold under those budgets (commit
+  de041fa), and the scan input hold stage (`make scan_hold`) checks them
+  again after the eco route and inserts RVT hold buffers where they fall
+  under 2 ps (3 buffers, +3.49 ps in a trial of its repair alone on the lost
+  layout); neither has run on a routed layout yet.
 - **Core clock insertion**, 463.2 ps at SS against 350 ps, after three
   attempts (a built H-tree trunk, buffers every 100 um of tree wire, faster
   and cloned clock gates). The latest sinks stand at the far ends of the
