@@ -63,18 +63,48 @@ Stages
      - no overflow, 25.48%; -54.7 ps, TNS -1.28 ns and hold -46.3 ps before
        the repair, -9.51 ps, TNS -0.013 ns and hold -6.41 ps after it
 
+First detailed-route stage
+--------------------------
+
+``make route_initial`` (12 threads) took 154 minutes, alone on the machine:
+pin access 9.9 minutes, then
+
+.. code-block:: text
+
+   route: step 0 done in 64.0 min, 71005 violations
+   route: step 1 done in 77.3 min, 7858 violations
+   route: budget of 150 min reached after 141.4 min, stopping before step 2
+   detail_route: wrote build/allanite_dsc/route_initial.odb
+
+The router's peak was 47,833 MB, with up to 16 GB of swap in use. The lost
+build's stage gave 70,862 and 8,086 violations after steps of 45.4 and
+58.8 minutes and stopped at the same point, so this machine routed each step
+about 35% slower (cpu time 11 h 3 min in step 0, about 10.4 cores busy on
+average out of 12). The route repair stage was started after it and stopped
+two minutes in, since it would not have ended within the working session;
+``route_initial.odb`` stands in the build folder for ``make route`` to
+resume from.
+
 Reading
 -------
 
 The rebuild repeats the lost build to the digit through the tree repairs,
 so synthesis, placement, scan stitching and the clock trees give the same
 database from the same scripts. The global route is the first stage that
-differs: from the same tree database and the same script it uses 25.43% of
-the resources instead of 25.48%, and the timing on its routes differs with
-it, most of all hold at FF after the setup repair (-13.05 ps against
--6.41 ps). The global router's result therefore is not repeatable between
-two runs on this machine, and every stage after it takes another database.
-The cause inside the router was not looked for. The eco stage repairs hold
+differs: from a tree database with the same figures and the same script it
+uses 25.43% of the resources instead of 25.48%, and the timing on its routes
+differs with it, most of all hold at FF after the setup repair (-13.05 ps
+against -6.41 ps), so every stage after it takes another database.
+
+The global route was run a second time on this machine, on a copy of this
+rebuild's ``cts_repaired.odb`` with the same script and 8 threads, in a
+folder of its own (19.2 minutes). It gave the same figures to the digit:
+25.43% of resources, 2,093,921 um of wire, setup -69.44 ps, TNS -2.20 ns and
+hold -41.74 ps before the repair and -10.65 ps, TNS -0.028 ns and hold
+-13.05 ps after it. The global route therefore repeats on one machine, and
+the difference lies between the two machines or in a tree database that
+differs where the recorded figures do not show it; which of the two was not
+found. The eco stage repairs hold
 on the routed and extracted wires to 5 ps, so the larger hold miss on the
 global routes costs hold buffers there rather than a miss at sign-off.
 

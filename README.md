@@ -88,7 +88,8 @@ timing fixes*, *Hand-off views and Gray-bus report on the final layout*,
 with its machine. The rebuild from the same flow on the new machine repeats
 the recorded figures through the tree repairs, but its global route differs
 (see *Rebuild on a new machine* in `runs/`), so its later figures will not
-be those of the lost layout. ASAP7 states no antenna
+be those of the lost layout; a second global route on the new machine
+repeated the first to the digit. ASAP7 states no antenna
 rules, so the antenna check has nothing to measure.
 
 ### Open items
@@ -154,7 +155,10 @@ recorded in *Rebuild with the routing and timing fixes* (`runs/`):
 | whole sign-off run | about 3 h 20 min in the earlier whole runs (*Whole sign-off run on the first routed layout*) | 21 to 26 GB |
 
 That is about 8 h 25 min of stages before the scan input hold stage, and
-about 12 hours with the sign-off run. Each route stage stops within its
+about 12 hours with the sign-off run. On the machine that replaced it the
+same flow ran the stages up to the global route in about the same times but
+the first detailed-route stage in 154 minutes, each route step about 35%
+slower, with up to 16 GB in swap (*Rebuild on a new machine* in `runs/`). Each route stage stops within its
 time budget of 150 minutes (`ROUTE_BUDGET=` in minutes shortens it) and
 writes its database, so a stopped session loses one stage at most and
 `make signoff` resumes where it stopped, as long as `build/` is kept. The
