@@ -373,3 +373,16 @@ SS and FF after the tree.
        on a bench race; routing, clocks and later checks not reached
      - 
      - *Whole sign-off run on the final layout*
+   * - rebuild on a new machine
+     - RTL of the freeze, flow of commit 733ad67 (unchanged since the lost
+       final layout's stages)
+     - synthesis to the first detailed-route stage (stopped by its budget
+       after 2 steps); a second global route on the same tree database
+     - -10.65 (global routes)
+     - -0.028
+     - -13.05 ps (FF, global routes)
+     - 0 (25.43%)
+     - 7,858 router violations after the first route stage (71,005 after
+       step 0)
+     - 205,431 cells at synthesis
+     - *Rebuild on a new machine*
