@@ -34,9 +34,12 @@ final layout, and the block has known misses (Open items).
   not reported.
 - The final layout and the whole build folder were lost with that machine.
   The make chain rebuilds them from the committed flow, but it takes about
-  nine hours on this machine (see Rebuild), longer than one working session,
-  and was started again from commit 733ad67, whose flow is that of the lost
-  layout.
+  nine hours on this machine (see Rebuild), longer than one working session.
+  Started again from commit 733ad67, whose flow is that of the lost layout,
+  it has reached the end of the first detailed-route stage (*Rebuild on a
+  new machine* in `runs/`). The eco stage has changed since (commit
+  de041fa), and the global route already differs, so the layout that it
+  gives will not be the lost one.
 - `signoff run --release` has not been run, and release 1.0 has not been
   made (see Release 1.0).
 
