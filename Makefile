@@ -21,7 +21,7 @@ COMMON := flow/common.tcl flow/macros.tcl
 PLACE_SDC := constraints/func.sdc constraints/shift.sdc
 
 .PHONY: test bench model-test unit-test synth synth-unit floorplan scan_replace pdn global_place scan_stitch place report \
-  cts grt route_initial route route-picture eco eco_route hold_swap scan_hold final gds own-checks gray-report views signoff \
+  cts grt route_initial route route-picture eco eco_route_initial eco_route hold_swap scan_hold final gds own-checks gray-report views signoff \
   check check-place check-floorplan ci-place early clean_flow FORCE
 
 # Tests
@@ -84,16 +84,19 @@ $(STAMPS)/extract.sha: FORCE
 	@$(STAMP) $@ flow/extract.tcl $(COMMON) $(PLACE_SDC)
 
 $(STAMPS)/eco.sha: FORCE
-	@$(STAMP) $@ flow/eco.tcl flow/extract.tcl flow/route_schedule.tcl $(COMMON) $(PLACE_SDC)
+	@$(STAMP) $@ flow/eco.tcl $(COMMON) $(PLACE_SDC)
+
+$(STAMPS)/eco_route_initial.sha: FORCE
+	@$(STAMP) $@ flow/eco_route_initial.tcl flow/reroute_pins.tcl scripts/eco_route.sh flow/route_schedule.tcl $(COMMON)
 
 $(STAMPS)/eco_route.sha: FORCE
-	@$(STAMP) $@ flow/eco_route.tcl scripts/eco_route.sh flow/route_schedule.tcl $(COMMON)
+	@$(STAMP) $@ flow/eco_route.tcl flow/reroute_pins.tcl scripts/eco_route.sh flow/route_schedule.tcl $(COMMON)
 
 $(STAMPS)/hold_swap.sha: FORCE
 	@$(STAMP) $@ flow/hold_swap.tcl $(COMMON) constraints/func.sdc
 
 $(STAMPS)/scan_hold.sha: FORCE
-	@$(STAMP) $@ flow/scan_hold.tcl scripts/eco_route.sh flow/route_schedule.tcl $(COMMON) constraints/func.sdc
+	@$(STAMP) $@ flow/scan_hold.tcl flow/reroute_pins.tcl scripts/eco_route.sh flow/route_schedule.tcl $(COMMON) constraints/func.sdc
 
 $(STAMPS)/final.sha: FORCE
 	@$(STAMP) $@ flow/finish.tcl $(COMMON)
@@ -117,6 +120,7 @@ grt: $(RESULTS)/grt.odb
 route_initial: $(RESULTS)/route_initial.odb
 route: $(RESULTS)/route.odb
 eco: $(RESULTS)/eco.odb
+eco_route_initial: $(RESULTS)/eco_route_initial.odb
 eco_route: $(RESULTS)/eco_route.odb
 hold_swap: $(RESULTS)/hold_swap.odb
 scan_hold: $(RESULTS)/scan_hold.odb
@@ -185,8 +189,9 @@ $(RESULTS)/route.odb: $(STAMPS)/route_repair.sha $(RESULTS)/route_initial.odb
 	time $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(REPORTS)/route_repair.log
 
 # Timing repair on the routed database
-# The routed database is extracted in a session of its own, the repair reads
-# that SPEF, and the repaired database is extracted again for its figures.
+# The routed database is extracted in a session of its own and the repair
+# reads that SPEF. The repaired database keeps the changed nets' guides
+# without wires, for the eco route stages.
 $(RESULTS)/route.spef: $(STAMPS)/extract.sha $(RESULTS)/route.odb
 	mkdir -p $(RESULTS) $(REPORTS)
 	time $(OPENROAD) flow/extract.tcl 2>&1 | tee $(REPORTS)/route_extract.log
@@ -194,13 +199,18 @@ $(RESULTS)/route.spef: $(STAMPS)/extract.sha $(RESULTS)/route.odb
 $(RESULTS)/eco.odb: $(STAMPS)/eco.sha $(RESULTS)/route.odb $(RESULTS)/route.spef
 	mkdir -p $(RESULTS) $(REPORTS)
 	time $(OPENROAD) flow/eco.tcl 2>&1 | tee $(REPORTS)/eco.log
-	time EXTRACT_DB=$(RESULTS)/eco.odb $(OPENROAD) flow/extract.tcl 2>&1 | tee $(REPORTS)/eco_extract.log
 
-# Route repair after the eco stage
-# The eco stage routes the changed nets within 60 minutes. Where it leaves
-# violations, this stage goes on with the repair steps within the route
-# budget; where it leaves none, it passes the database on unchanged.
-$(RESULTS)/eco_route.odb: $(STAMPS)/eco_route.sha $(RESULTS)/eco.odb
+# Eco route in two stages
+# The first routes the changed nets and repairs within the route budget.
+# Where it leaves violations, the second goes on with the later repair steps
+# within the budget; where it leaves none, the second passes the database on
+# unchanged. Both run under a retry for DRT-1231 (scripts/eco_route.sh), and
+# ECO_ROUTE_PINS may name pins ahead.
+$(RESULTS)/eco_route_initial.odb: $(STAMPS)/eco_route_initial.sha $(RESULTS)/eco.odb
+	mkdir -p $(RESULTS) $(REPORTS)
+	time bash scripts/eco_route.sh $(REPORTS)/eco_route_initial.log $(OPENROAD) flow/eco_route_initial.tcl
+
+$(RESULTS)/eco_route.odb: $(STAMPS)/eco_route.sha $(RESULTS)/eco_route_initial.odb
 	mkdir -p $(RESULTS) $(REPORTS)
 	time bash scripts/eco_route.sh $(REPORTS)/eco_route.log $(OPENROAD) flow/eco_route.tcl
 	time EXTRACT_DB=$(RESULTS)/eco_route.odb $(OPENROAD) flow/extract.tcl 2>&1 | tee $(REPORTS)/eco_route_extract.log

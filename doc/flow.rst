@@ -706,9 +706,9 @@ count from the routed tree, and repairs in four steps:
    swaps only. The margin covers the cells that the legalizer moved aside,
    whose nets keep their extracted parasitics in the session although they
    were rerouted.
-#. The detailed router routes the nets whose wires the incremental global
-   route removed, keeps every other wire, and repairs the violations near the
-   new wires for one iteration.
+
+The stage writes ``eco.odb`` with the changed nets' guides and without their
+wires, and two eco route stages route them (below).
 
 The global router follows every change, so each net that the repair changes
 is estimated from its own global route, and every other net keeps its
@@ -716,35 +716,44 @@ extracted parasitics. Each legalization locks the cells whose master is
 unchanged, so that only new and resized cells move: on the routed database
 of commit 49435e4 the legalizer moved neighbours aside for 651 new cells,
 3,283 nets lost their wires, and the router found 22,299 violations where
-the routed database had 18 (*Eco stage on the routed present netlist*). The stage then extracts ``eco.odb`` again, and
-``build/flow/eco_extract.log`` gives the repaired database's worst setup and
-hold slack and its violation count beside those of ``route_extract.log``.
-The stage's route runs one step that routes only the nets without wires, then the
-repair iterations from the fourth on for at most 60 minutes. The router
-redoes pin access for every instance (6 to 8 minutes on this die) and each
-iteration visits every worker, so the route dominates the stage's time. The
-setup repair stops after 200 iterations, and the hold repair fails the stage
-if it needs buffers for more than 20% of the instances.
+the routed database had 18 (*Eco stage on the routed present netlist*).
+``build/flow/eco.log`` gives the worst setup and hold slack before and after
+the repairs. The setup repair stops after 200 iterations, and the hold repair
+fails the stage if it needs buffers for more than 20% of the instances.
 
-The budget check lets the first repair step run whatever it takes. On the
-rebuild of commit b1883bb that step took 52 minutes and left 2,838
-violations, so the stage stopped there. ``make eco_route``
-(``flow/eco_route.tcl``) therefore goes on from ``eco.odb``, as the route
-repair stage goes on from the first route stage: it reads the count from
-``eco_drc.rpt``, finds the markers again in one step that checks every
-worker, and runs the schedule's repair steps from the fourth on within the
-route budget of 150 minutes. Where the eco stage left no violation, it routes
-nothing and passes the database on unchanged. The stage then extracts
-``eco_route.odb``, and ``build/flow/eco_route_extract.log`` gives its worst
-slacks and violation count.
+``make eco_route_initial`` (``flow/eco_route_initial.tcl``) routes the
+changed nets. One step routes only the nets without wires, keeps every other
+wire and finds the markers, and the schedule's repair steps from step 3 on
+then run within the route budget. The router redoes pin access for every
+instance (6 to 11 minutes on this die) and each iteration visits every
+worker, so the route dominates the time. The budget check lets the first
+repair step run whatever it takes: on the rebuild of commit b1883bb, where
+the route was still part of the eco stage, that step took 52 minutes and
+left 2,838 violations. ``make eco_route`` (``flow/eco_route.tcl``) goes on
+from ``eco_route_initial.odb``, as the route repair stage goes on from the
+first route stage: it reads the count from ``eco_drc.rpt``, finds the
+markers again in one step that checks every worker, and runs the schedule's
+repair steps from step 4 on within the route budget of 150 minutes. Where
+the first eco route left no violation, it routes nothing and passes the
+database on unchanged. The stage then extracts ``eco_route.odb``, and
+``build/flow/eco_route_extract.log`` gives its worst slacks and violation
+count.
 
-The router can stop a repair step with DRT-1231, a pin without an access
+The route was split from the eco stage because the router stopped it with
+DRT-1231 on the rebuild on the new machine (*Rebuild on a new machine*):
+with the route inside the repair session, each retry repeated the repairs.
+The incremental global route stores the changed nets' guides in the
+database, so the route can run in a session of its own.
+
+The router can stop a route step with DRT-1231, a pin without an access
 point, on a net that the repair did not touch: on the rebuild, the first run
-of the stage stopped 11 minutes into step 4 at the SE pin of a scan flop in
-lane 3's deskew store, whose net (``net42051``, 102 pins, a branch of the
-scan enable) the repair had left alone. ``scripts/eco_route.sh`` runs the
-stage, and where the router stops so it names the pin in ``ECO_ROUTE_PINS``
-and runs the stage again; the stage takes the wires off each named pin's
+of the eco route stage stopped 11 minutes into step 4 at the SE pin of a scan
+flop in lane 3's deskew store, whose net (``net42051``, 102 pins, a branch of
+the scan enable) the repair had left alone, and on the rebuild on the new
+machine the eco stage's own route stopped a few minutes into its first step
+at the SE pin of a scan flop in lane 3's elastic buffer.
+``scripts/eco_route.sh`` runs both eco route stages, and where the router
+stops so it names the pin in ``ECO_ROUTE_PINS`` and runs the stage again; the stage takes the wires off each named pin's
 net, which the first step then routes from its guides. It makes three
 attempts at most, and fails at once on any other error or on a pin that it
 has named before. The retry's parsing was tried on stand-in commands (a

@@ -141,23 +141,12 @@ report_worst_slack -min
 report_tns
 report_tns -min
 
-# Route the changed nets
-# The incremental global route took the wires off every net that it rerouted.
-# One step that routes only the nets without wires keeps every other wire and
-# finds the markers again, and the repair steps of the route schedule then
-# clear the violations near them, within 60 minutes.
-source flow/route_schedule.tcl
-set_thread_count 12
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 -single_step_dr
-drt::step_dr 7 0 3 8 0 8 0.950 3 true
-if {[detailed_route_num_drvs] > 0} {
-  route_steps 3 16 60
-}
-drt::step_end
-puts "eco: [detailed_route_num_drvs] routing violations after the repair"
-
 # Join new cells to the supplies
 global_connect
 
+# Write the repaired database
+# The nets that the incremental global route rerouted have lost their wires
+# and keep their guides. The eco route stages route them, so that a router
+# stop such as DRT-1231 repeats only the route and not the repairs.
 write_db $result_dir/eco.odb
 puts "eco: wrote $result_dir/eco.odb"

@@ -108,29 +108,9 @@ report_worst_slack -min
 report_tns -min
 
 # Take the wires off nets to route afresh
-# scripts/eco_route.sh runs this stage as it runs the eco route stage, and
-# names each pin where the router stopped with DRT-1231 in ECO_ROUTE_PINS.
-if {[info exists ::env(ECO_ROUTE_PINS)] && $::env(ECO_ROUTE_PINS) ne ""} {
-  foreach pin [split $::env(ECO_ROUTE_PINS)] {
-    if {$pin eq ""} {
-      continue
-    }
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "scan_hold: no instance for pin $pin"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "scan_hold: pin $pin is not connected"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "scan_hold: wires of [$net getName] taken off for pin $pin"
-  }
-}
+# scripts/eco_route.sh runs this stage as it runs the eco route stages.
+source flow/reroute_pins.tcl
+reroute_named_pins scan_hold
 
 # Route the new nets
 # One step routes the nets that the incremental global route left without

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Eco route stage with a retry for pins without an access point
-# Runs flow/eco_route.tcl. Where the router stops with DRT-1231, the pin that
+# Runs the stage's command. Where the router stops with DRT-1231, the pin that
 # it names is added to ECO_ROUTE_PINS, whose nets the stage routes afresh,
 # and the stage runs again, at most three times in all. Any other failure,
 # or a DRT-1231 on a pin already named, fails at once. ECO_ROUTE_PINS may
