@@ -81,7 +81,7 @@ with NUM_ENGINES at its minimum of 2 (*Specification*, section Trial synthesis).
 | Scan shift through all 16 chains at 200 MHz | | pass, 44,428 flops, final netlist | same run | met |
 | Hand-off views | models within 5 ps of the block at every port | +2.84 ps at SS, +2.25 ps at FF, at `usb4_bw_req` | `make views`, commit 95e8e86 | met |
 | Routing layers | M1 to M7 | nothing above M7 | `make check-floorplan`, commit b1883bb | met |
-| CI time | 20 minutes | 42 minutes (2,521 s) | CI run of commit 39cc208 | missed |
+| CI time | 20 minutes | 80 minutes (4,778 s); 42 minutes (2,521 s) on commit 39cc208 | CI run of commit ad306fc | missed |
 
 The figures of commit 95e8e86 come from the rebuild's final layout: the flow
 of commit b1883bb to the eco stage, the eco route stage of commit 39cc208
@@ -118,9 +118,10 @@ judges it:
   and has not been simulated with it.
 - **Routing rules and clock-pin slew** are not yet judged on the final
   layout.
-- **CI time**: 42 minutes against 20. CI runs synthesis and placement of the
-  full-size netlist, which take most of that time on one core; a smaller
-  flow would drop the placed-database and early checks of the real block.
+- **CI time**: 80 minutes on commit ad306fc (42 minutes on commit 39cc208)
+  against 20. CI runs synthesis and placement of the full-size netlist,
+  which take most of that time on one core; a smaller flow would drop the
+  placed-database and early checks of the real block.
 - **The bench's eight surviving mutants** are listed in the verification
   plan as equivalent or impractical to catch.
 - **Model hold at the outputs**: the Liberty models give the latest
@@ -198,8 +199,9 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
     make route_initial           # first detailed-route stage (at most 150 min)
     make route                   # detailed-route repair stage from the saved database
     make route-picture           # routed layout picture (build/flow/routed.png)
-    make eco                     # timing repair and route repair on the routed database
-    make eco_route               # further route repair steps after the eco stage
+    make eco                     # timing repair on the routed database
+    make eco_route_initial       # route of the nets that the eco stage changed (at most 150 min)
+    make eco_route               # further route repair steps after it
     make hold_swap               # hold repair by threshold swaps on the routed database
     make scan_hold               # scan input hold repair and its route on the routed database
     make gds                     # everything above, then fill, final views and GDS
@@ -215,8 +217,9 @@ only when the content of its inputs changes. The test command is `make test`.
 CI (`.ci/run`) runs the sign-off checks above and then `make test` in the
 background, on the cores beyond 8, while the flow runs through placement with
 its checks, and ends with `signoff run --early` on the placed database. It
-prints when each part ends. Its run of commit 39cc208 took 42 minutes
-(2,521 s) against the 20-minute aim; synthesis and global placement of the
+prints when each part ends. Its run of commit ad306fc took 80 minutes
+(4,778 s), and that of commit 39cc208 42 minutes (2,521 s), against the
+20-minute aim; synthesis and global placement of the
 full-size netlist, which run on one core for most of their time, take most
 of it. The top-level bench of `make test` repeats the twelve runs of the
 sign-off bench check (about 100 s), and stays because `make test` is the test
