@@ -85,6 +85,121 @@ two minutes in, since it would not have ended within the working session;
 ``route_initial.odb`` stands in the build folder for ``make route`` to
 resume from.
 
+Route repair stage
+------------------
+
+``make route`` (12 threads) resumed from ``route_initial.odb`` in the next
+working session and took 106 minutes, alone on the machine. Pin access took
+11.3 minutes, the step that routes the open nets and checks every worker
+43.2 minutes, and then (``build/flow/route_repair.log``)
+
+.. code-block:: text
+
+   route_repair: 5492 violations in the routes read in
+   route: step 3 done in 47.0 min, 137 violations
+   route: step 4 done in 1.0 min, 9 violations
+   route: step 5 done in 0.2 min, 2 violations
+   route: step 6 done in 0.0 min, 2 violations
+   route: step 7 done in 0.3 min, 0 violations
+   route_repair: wrote build/allanite_dsc/route.odb
+
+The route ends with no router violation, as the lost build's did after 85
+minutes (5,620 violations read in, 204 after step 3). The router's peak was
+47,733 MB, with up to 15 GB of swap in use. The wire length is 1.696 m (M2
+0.387 m, M3 0.547 m, M4 0.446 m, M5 0.091 m, M6 0.222 m, M7 0.003 m) with
+2,460,680 vias.
+
+Route extraction
+----------------
+
+``flow/extract.tcl`` on ``route.odb`` (8 minutes, ``route_extract.log``):
+
+.. code-block:: text
+
+   extract: 0 routing violations in build/allanite_dsc/route.odb, from build/flow/route_drc.rpt
+   worst slack max 29.33
+   worst slack min -14.23
+   tns min -194.41
+
+The lost build read +5.18 ps, -11.05 ps and -0.049 ns here. Clock-pin slew
+was read at TT on the same wires, in an OpenROAD session of its own that
+reads the slew at every register, clock-gate and SRAM clock pin: the
+highest is 57.9 ps, at six pair registers of lane 3's receiver, under the
+60 ps of the sign-off command's clocks check. This reading is no check of
+the project and stands in for none; the clocks check judges the final
+layout.
+
+Eco stage
+---------
+
+The first run of ``make eco`` (flow of commit ad306fc, with the
+route inside the stage) repaired the database in 19.5 minutes and then
+stopped in its route, 8 minutes into the step that routes the changed nets:
+
+.. code-block:: text
+
+   Completing 20% with 1096 violations.
+   [ERROR DRT-1231] Pin g_lane\[3\].u_lane_rx.u_elastic_buffer.g_entry\[14\].entry_data\[15\]$_DFF_P_/SE does not have access point
+
+The pin is an SE pin on ``net41906``, a 125-pin branch of the scan enable
+that no repair touched, as in the stop of the eco route stage on the lost
+build. A retry inside the stage would have repeated the repairs, so the
+route now runs in stages of its own under the DRT-1231 retry
+(``make eco_route_initial`` and ``make eco_route``; *Physical flow*, section
+on the eco stage). Before the split, a trial on a copy of ``route.odb``
+checked that the incremental global route stores the guides of a new net
+in the database: a buffer inserted on a two-pin net by odb gave its new net
+two guides after ``global_route -end_incremental``, and the old net lost its
+wire.
+
+The second run (commit cd79727) repeated the repairs to the figure and
+wrote ``eco.odb`` in 19.5 minutes (``eco.log``):
+
+.. list-table:: Eco stage, func mode, SS setup and FF hold
+   :header-rows: 1
+
+   * - Database
+     - Setup WNS
+     - Hold WNS
+     - Hold TNS
+   * - ``route.odb``, extracted
+     - +29.33 ps
+     - -14.23 ps
+     - -0.194 ns
+   * - after the repairs, changed nets on global-route estimates
+     - +29.33 ps
+     - +5.22 ps
+     - 0
+
+Design repair with the scan inputs released found 269 slew violations (the
+worst at a scan flop's SI pin, 2,002 ps against 320 ps), put 285 buffers on
+264 nets and resized 18 cells; one pin stayed over its limit on the
+estimates, ``g_engine[1].u_slice_engine.cell_50357/A`` at 328.99 ps against
+320 ps. Hold repair found 97 endpoints and put in 114 RVT hold buffers. The
+scan inputs under their shift budgets, before and after it:
+
+.. list-table:: Scan input hold at FF, shift budgets, eco stage
+   :header-rows: 1
+
+   * - Scan input, first flop
+     - Before
+     - After
+   * - ``scan_in[5]``, ``g_engine[0]...u_line_buffer.ring[2][485]``
+     - -33.24 ps
+     - +8.66 ps
+   * - ``scan_in[0]``, ``g_lane[0].u_lane_rx.pair[4]``
+     - -5.67 ps
+     - +36.23 ps
+   * - ``scan_in[6]``
+     - -5.37 ps
+     - no longer among the four worst
+   * - ``scan_in[15]``, ``scan_in[10]``, ``scan_in[4]``
+     - +9.68, +14.97, +17.23 ps
+     - the same
+
+Setup repair found no violation. 399 cells were added (235,774 in all), and
+the 224,526 unchanged cells stayed locked through both legalizations.
+
 Reading
 -------
 
