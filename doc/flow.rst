@@ -722,9 +722,12 @@ the repairs. The setup repair stops after 200 iterations, and the hold repair
 fails the stage if it needs buffers for more than 20% of the instances.
 
 ``make eco_route_initial`` (``flow/eco_route_initial.tcl``) routes the
-changed nets. One step routes only the nets without wires, keeps every other
-wire and finds the markers, and the schedule's repair steps from step 3 on
-then run within the route budget. The router redoes pin access for every
+changed nets and the scan enable. It first takes the wires off every net on
+an SE pin (762 nets with 46,174 pins on the rebuild), because every DRT-1231
+stop of an eco route so far came at an SE pin (see below). One step then
+routes only the nets without wires, keeps every other wire and finds the
+markers, and the schedule's repair steps from step 3 on run if a second step
+as long as the first still fits in the route budget. The router redoes pin access for every
 instance (6 to 11 minutes on this die) and each iteration visits every
 worker, so the route dominates the time. The budget check lets the first
 repair step run whatever it takes: on the rebuild of commit b1883bb, where
@@ -749,9 +752,16 @@ The router can stop a route step with DRT-1231, a pin without an access
 point, on a net that the repair did not touch: on the rebuild, the first run
 of the eco route stage stopped 11 minutes into step 4 at the SE pin of a scan
 flop in lane 3's deskew store, whose net (``net42051``, 102 pins, a branch of
-the scan enable) the repair had left alone, and on the rebuild on the new
-machine the eco stage's own route stopped a few minutes into its first step
-at the SE pin of a scan flop in lane 3's elastic buffer.
+the scan enable) the repair had left alone. On the rebuild on the new
+machine the eco stage's own route stopped at 20% of its first step at the SE
+pin of a scan flop in lane 3's elastic buffer, and the first eco route
+stage, with that pin's net routed afresh, at 80% of the same step at the SE
+pin of a scan flop in engine 0's balance store. Each of the three flops
+stands in a row of abutting scan flops with no changed cell beside it, so
+the cause is not the repair's placement, and it was not found further. A
+net whose wires are taken off is routed from its guides and has not stopped
+the router again, which is why the first eco route stage now routes the
+whole scan enable afresh.
 ``scripts/eco_route.sh`` runs both eco route stages, and where the router
 stops so it names the pin in ``ECO_ROUTE_PINS`` and runs the stage again; the stage takes the wires off each named pin's
 net, which the first step then routes from its guides. It makes three

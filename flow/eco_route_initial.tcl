@@ -9,18 +9,53 @@ source flow/route_schedule.tcl
 source flow/reroute_pins.tcl
 reroute_named_pins eco_route_initial
 
+# Route the scan enable afresh
+# Every DRT-1231 stop of an eco route so far was at the SE pin of a scan flop
+# that no repair touched, in a row of abutting scan flops, on a branch of the
+# scan enable of 100 pins or more: three pins in three runs, each found only
+# when the router reached it (on the rebuild on the new machine, at 20% and
+# 80% of the first step), and each retry cost the whole first step. A net
+# without wires is routed from its guides, which cleared each named pin, so
+# the wires of every net on an SE pin are taken off here.
+set block [ord::get_db_block]
+set scan_enable_nets {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {[$net getSigType] eq "SIGNAL" && $net ni $scan_enable_nets} {
+    lappend scan_enable_nets $net
+  }
+}
+set scan_enable_pins 0
+foreach net $scan_enable_nets {
+  incr scan_enable_pins [llength [$net getITerms]]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco_route_initial: wires of [llength $scan_enable_nets] scan enable nets ($scan_enable_pins pins) taken off"
+
 # Route the changed nets
 # The eco stage's incremental global route took the wires off every net that
 # it rerouted. One step that routes only the nets without wires keeps every
-# other wire and finds the markers, and the repair steps of the schedule then
-# clear the violations near them within the route budget. The eco route
-# stage goes on from here where the budget stops the repair.
+# other wire and finds the markers. The repair steps of the schedule then
+# clear the violations near them, if a second step as long as the first
+# still fits in the route budget, and the eco route stage goes on from here
+# where the budget stops the repair.
+set stage_start [clock seconds]
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 -single_step_dr
 drt::step_dr 7 0 3 8 0 8 0.950 3 true
 set violations [detailed_route_num_drvs]
-puts "eco_route_initial: $violations violations after the changed nets were routed"
-if {$violations > 0} {
-  route_steps 3 63 $route_budget
+set first_minutes [expr {([clock seconds] - $stage_start) / 60.0}]
+puts [format "eco_route_initial: %d violations after the changed nets were routed, in %.1f min" \
+  $violations $first_minutes]
+if {$violations > 0 && 2 * $first_minutes <= $route_budget} {
+  route_steps 3 63 [expr {int($route_budget - $first_minutes)}]
+} elseif {$violations > 0} {
+  puts "eco_route_initial: budget of $route_budget min leaves no room for a repair step"
 }
 drt::step_end
 puts "eco_route_initial: [detailed_route_num_drvs] routing violations after the repair"
