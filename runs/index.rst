@@ -375,14 +375,17 @@ SS and FF after the tree.
      - *Whole sign-off run on the final layout*
    * - rebuild on a new machine
      - RTL of the freeze, flow of commit 733ad67 (unchanged since the lost
-       final layout's stages)
-     - synthesis to the first detailed-route stage (stopped by its budget
-       after 2 steps); a second global route on the same tree database
-     - -10.65 (global routes)
-     - -0.028
-     - -13.05 ps (FF, global routes)
+       final layout's stages) to the route repair stage, eco stage of
+       commit cd79727, first eco route stage of commit 18f2ac3
+     - synthesis to the first eco route stage (its first step only); a
+       second global route on the same tree database
+     - -10.65 (global routes); +29.33 (route, extracted); +29.33 after the
+       eco stage's repairs
+     - -0.028 (global routes); 0 (route, extracted)
+     - -13.05 ps (FF, global routes); -14.23 ps (route, extracted); +5.22 ps
+       after the eco stage, scan inputs +8.66 ps under their shift budgets
      - 0 (25.43%)
-     - 7,858 router violations after the first route stage (71,005 after
-       step 0)
-     - 205,431 cells at synthesis
+     - 7,858 router violations after the first route stage, 0 after the
+       route repair stage; 20,258 after the first eco route's first step
+     - 205,431 cells at synthesis, 235,774 after the eco stage
      - *Rebuild on a new machine*

@@ -200,6 +200,45 @@ scan inputs under their shift budgets, before and after it:
 Setup repair found no violation. 399 cells were added (235,774 in all), and
 the 224,526 unchanged cells stayed locked through both legalizations.
 
+First eco route stage
+---------------------
+
+``make eco_route_initial`` (commit cd79727, with the pin of the eco stage's
+stop named in ``ECO_ROUTE_PINS``) routed the first step past the point of
+that stop and stopped at 80% of it, 45 minutes into the stage, at another
+SE pin of an untouched scan flop:
+
+.. code-block:: text
+
+   Completing 80% with 3820 violations.
+   [ERROR DRT-1231] Pin g_engine\[0\].u_slice_engine.u_substream_mux.u_balance_store.g_ram\[2\].u_ram.rdata\[22\]$_DFFE_PP_/SE does not have access point
+
+Its retry, with both pins named, was stopped by hand 3 minutes in, because
+its first step and the first repair step could not have ended within the
+working session. Neither flop has a changed cell beside it: each stands in a
+row of abutting ``SDFHx1`` scan flops, as did the flop of the lost build's
+stop, and all three pins are SE pins on branches of the scan enable of 100
+pins or more. The stage now takes the wires off every net on an SE pin
+(commit 18f2ac3):
+
+.. code-block:: text
+
+   eco_route_initial: wires of 762 scan enable nets (46174 pins) taken off
+   eco_route_initial: 20258 violations after the changed nets were routed, in 59.9 min
+   eco_route_initial: budget of 60 min leaves no room for a repair step
+   eco_route_initial: wrote build/allanite_dsc/eco_route_initial.odb
+
+The first step ended without a stop. The run had a budget of 60 minutes
+(``ROUTE_BUDGET=60``), so that the stage would write its database within
+the session, and the repair steps did not run; ``make eco_route`` goes on
+from ``eco_route_initial.odb``. The router's peak was 47,818 MB. The step
+left twice the markers of the lost build's eco route (10,390), because the
+scan enable was routed again in full. The router's report lists 3,727
+shorts, 2,146 end-of-line keep-outs, 1,016 metal spacing, 343 end-of-line
+spacing, 232 cut spacing and 120 cut shorts, and 10,000 markers still to be
+checked again. Whether the repair steps clear them within the eco route
+stage's budget has not been seen yet.
+
 Reading
 -------
 

@@ -33,13 +33,18 @@ final layout, and the block has known misses (Open items).
   bench; routing, clocks, sdc, constrained, exceptions, faults and goals had
   not reported.
 - The final layout and the whole build folder were lost with that machine.
-  The make chain rebuilds them from the committed flow, but it takes about
-  nine hours on this machine (see Rebuild), longer than one working session.
-  Started again from commit 733ad67, whose flow is that of the lost layout,
-  it has reached the end of the first detailed-route stage (*Rebuild on a
-  new machine* in `runs/`). The eco stage has changed since (commit
-  de041fa), and the global route already differs, so the layout that it
-  gives will not be the lost one.
+  The make chain rebuilds them from the committed flow, which takes longer
+  than one working session on the new machine (see Rebuild). Started again
+  from commit 733ad67, whose flow is that of the lost layout, the rebuild
+  has reached the first eco route stage (*Rebuild on a new machine* in
+  `runs/`): the route repair stage ended with no router violation (setup
+  +29.33 ps and hold -14.23 ps on its extracted wires), and the eco stage
+  repaired hold to +5.22 ps on estimates for the changed nets, the scan
+  inputs included (+8.66 ps at the first flop of chain 5, which missed by
+  31 ps on the lost layout). The first eco route stage routed the changed
+  nets and the whole scan enable with 20,258 markers left for the eco route
+  stage. The global route already differs from the lost build's, so the
+  layout will not be the lost one.
 - `signoff run --release` has not been run, and release 1.0 has not been
   made (see Release 1.0).
 
@@ -66,10 +71,10 @@ with NUM_ENGINES at its minimum of 2 (*Specification*, section Trial synthesis).
 | SLVT share | at most 28% of cells | 4.3% of 224,935 cells | `make own-checks`, commit 95e8e86 | met |
 | Core clock tree | skew 80 ps, insertion 350 ps | skew 63.7 ps, insertion 463.2 ps at SS; 47.2 ps, 307.7 ps at FF | `make own-checks`, commit 95e8e86 | open (insertion) |
 | Lane clock trees | skew 80 ps, insertion 350 ps | at most 27.0 ps skew and 197.7 ps at SS | same run | met |
-| Clock-pin slew | 60 ps at TT | not judged on the final layout (clocks check not reached); 90.5 ps at 10 of 43,659 pins on the bus-port layout | `make signoff`, commit fe85170 | open |
+| Clock-pin slew | 60 ps at TT | not judged on a final layout (clocks check not reached); 90.5 ps at 10 of 43,659 pins on the bus-port layout; 57.9 ps at most on the rebuild's routed database, read in an OpenROAD session that is not a committed check | `make signoff`, commit fe85170; *Rebuild on a new machine*, `route.odb` of commit ad306fc | open |
 | Gray pointer buses | 700 ps, 150 ps skew | worst 122.2 ps, skew 40.0 ps at SS; 63.8 ps, 19.0 ps at FF (`lane1_write`) | `make gray-report`, commit de5f3e8 (`runs/gray_report.txt`) | met |
 | Global route | no overflow | no overflow, 25.5% of resources | `make grt`, commit b1883bb | met |
-| Detailed route | no router violation | 0 after the eco route (1,819 markers at its start) | `make eco_route`, commit 39cc208 | met |
+| Detailed route | no router violation | rebuild: 0 after the route repair stage, 20,258 after the first eco route's first step, eco route not yet run; lost layout: 0 after the eco route | `make route`, commit ad306fc; `make eco_route_initial`, commit 18f2ac3; `make eco_route`, commit 39cc208 | open |
 | DRC | no rule that stock blocks keep | passes; 90,134 markers, all in 17 rules that stock blocks break | whole sign-off run, commit 95e8e86 (stopped) | met |
 | LVS | every pin and port on its net | passes, no VDD-to-VSS short | same run | met |
 | Routing rules (sign-off command) | the technology LEF's rules | not judged on the final layout (check not reached) | same run | open |
@@ -100,15 +105,21 @@ rules, so the antenna check has nothing to measure.
 Each is in `signoff/pending` with its figures, where the sign-off command
 judges it:
 
-- **Shift hold at the scan inputs**, -31.7 ps at worst (TT). The func
-  constraints that every repair stage reads hold `scan_in` at 0, so no stage
-  saw the scan inputs' shift budgets, which count from the mean arrival of
-  the chain's clock; the first flop of chain 5 sees its clock 33.6 ps after
-  that mean. The eco stage now repairs hold under those budgets (commit
-  de041fa), and the scan input hold stage (`make scan_hold`) checks them
-  again after the eco route and inserts RVT hold buffers where they fall
-  under 2 ps (3 buffers, +3.49 ps in a trial of its repair alone on the lost
-  layout); neither has run on a routed layout yet.
+- **Shift hold at the scan inputs**, -31.7 ps at worst (TT) on the lost
+  layout. The func constraints that every repair stage read held `scan_in`
+  at 0, so no stage saw the scan inputs' shift budgets, which count from
+  the mean arrival of the chain's clock; the first flop of chain 5 sees its
+  clock 33.6 ps after that mean. The eco stage now repairs hold under those
+  budgets, and on the rebuild it took that flop from -33.24 ps to +8.66 ps
+  at FF on estimated wires (commit cd79727). The scan input hold stage
+  (`make scan_hold`) checks them again after the eco route; the sign-off
+  command has not judged them on a rebuilt layout yet.
+- **Eco route**: each DRT-1231 stop of an eco route came at an SE pin of an
+  untouched scan flop, so the first eco route stage now routes the whole
+  scan enable afresh; that left 20,258 markers, twice the lost build's,
+  and the eco route stage has not run yet. One pin read 328.99 ps of slew
+  against 320 ps after the eco stage's design repair, on estimates; it is
+  not yet read on routed wires.
 - **Core clock insertion**, 463.2 ps at SS against 350 ps, after three
   attempts (a built H-tree trunk, buffers every 100 um of tree wire, faster
   and cloned clock gates). The latest sinks stand at the far ends of the
@@ -138,31 +149,32 @@ release commit, what it contains and both verdicts once they exist.
 ## Rebuild
 
 `make signoff` rebuilds every stage whose inputs changed and then runs the
-sign-off command, the own checks, the Gray-bus report and the views. On
-this machine (15 cores, 48 GB) the stages took these times in the rebuild
-recorded in *Rebuild with the routing and timing fixes* (`runs/`):
+sign-off command, the own checks, the Gray-bus report and the views. The
+stages took these times on the first machine (15 cores, 48 GB; *Rebuild
+with the routing and timing fixes* in `runs/`) and on the machine of the
+same kind that replaced it (*Rebuild on a new machine*):
 
-| Stage | Time | Peak memory |
-| --- | --- | --- |
-| synthesis | 9.5 min | 2.3 GB |
-| floorplan, scan replacement, power grid | 4.9 min | |
-| global placement, scan stitching, detailed placement | 42.8 min | |
-| clock trees, tree repairs | 43.0 min | |
-| global route | 15.1 min | |
-| first detailed-route stage (`route_initial`) | 115 min | about 44 GB |
-| route repair stage (`route`) | 85 min | |
-| extraction and eco stage (`eco`) | 8 and 109 min | |
-| eco route stage (`eco_route`) and its extraction | 59.8 and 5.5 min | 47.7 GB |
-| hold swap stage | 3.6 min | |
-| scan input hold stage | not yet run whole | |
-| final stage and GDS | 3.1 min and under 1 min | |
-| whole sign-off run | about 3 h 20 min in the earlier whole runs (*Whole sign-off run on the first routed layout*) | 21 to 26 GB |
+| Stage | Time, first machine | Time, new machine | Peak memory |
+| --- | --- | --- | --- |
+| synthesis | 9.5 min | 8.3 min | 2.3 GB |
+| floorplan, scan replacement, power grid | 4.9 min | 5.3 min | |
+| global placement, scan stitching, detailed placement | 42.8 min | 41.0 min | |
+| clock trees, tree repairs | 43.0 min | 36.9 min | |
+| global route | 15.1 min | 17.9 min | |
+| first detailed-route stage (`route_initial`) | 115 min | 154 min | 47.8 GB with 16 GB of swap |
+| route repair stage (`route`) | 85 min | 106 min | 47.7 GB with 15 GB of swap |
+| extraction and eco stage (`eco`) | 8 and 109 min (route included) | 8 and 19.5 min | |
+| first eco route stage (`eco_route_initial`) | part of the eco stage | not yet run whole | |
+| eco route stage (`eco_route`) and its extraction | 59.8 and 5.5 min | not yet run | 47.7 GB |
+| hold swap stage | 3.6 min | not yet run | |
+| scan input hold stage | not run | not yet run | |
+| final stage and GDS | 3.1 min and under 1 min | not yet run | |
+| whole sign-off run | about 3 h 20 min in the earlier whole runs (*Whole sign-off run on the first routed layout*) | not yet run | 21 to 26 GB |
 
-That is about 8 h 25 min of stages before the scan input hold stage, and
-about 12 hours with the sign-off run. On the machine that replaced it the
-same flow ran the stages up to the global route in about the same times but
-the first detailed-route stage in 154 minutes, each route step about 35%
-slower, with up to 16 GB in swap (*Rebuild on a new machine* in `runs/`). Each route stage stops within its
+On the first machine that was about 8 h 25 min of stages before the scan
+input hold stage, and about 12 hours with the sign-off run. On the new
+machine each route step ran about 35% slower, with up to 16 GB in swap
+(*Rebuild on a new machine* in `runs/`). Each route stage stops within its
 time budget of 150 minutes (`ROUTE_BUDGET=` in minutes shortens it) and
 writes its database, so a stopped session loses one stage at most and
 `make signoff` resumes where it stopped, as long as `build/` is kept. The
