@@ -436,6 +436,12 @@ routing, clocks, sdc, constrained and exceptions checks had not reported,
 and it gave no verdict. The static drop figures on this page are therefore
 still those of the bus-port layout.
 
+That layout was lost with its machine, and the rebuild on the new machine
+has not reached its final stage yet (*Rebuild on a new machine* in
+``runs/``), so the figures on this page are still those of the lost layout.
+The rebuild's eco stage repairs hold at the scan inputs under their shift
+budgets, so its views will differ from the lost layout's there.
+
 No top was routed to the pins, no supply grid was joined to the straps, and
 no top-level DRC, LVS or IR-drop analysis was made. The models were not
 compared with the block in ``shift``, and the bad-input cases of the model
