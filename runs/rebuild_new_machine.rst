@@ -239,6 +239,19 @@ spacing, 232 cut spacing and 120 cut shorts, and 10,000 markers still to be
 checked again. Whether the repair steps clear them within the eco route
 stage's budget has not been seen yet.
 
+``eco_route_initial.odb`` was then extracted in an OpenROAD session of its
+own (not a flow stage, markers still in the database) and timed with the
+func constraints and the scan enable released, as the extraction stage
+times: setup +29.49 ps at SS, hold +0.59 ps, and 934 pins over their slew
+limit of 320 ps, 912 of them SE pins, the worst
+``g_engine[0].u_slice_engine.group_candidate[528]/SE`` at 409.07 ps. The
+same pin read 269.27 ps on ``route.odb`` with its SPEF. Routed afresh from
+its guides, the scan enable is slower than its first route and than the
+estimates that the eco stage's design repair buffered it to. This is a cost
+of the workaround. Whether the sign-off command's electrical check judges
+the SE pins, which both modes hold constant by case analysis, was not read,
+and the eco route stage's repair steps may still change these wires.
+
 Reading
 -------
 

@@ -117,9 +117,12 @@ judges it:
 - **Eco route**: each DRT-1231 stop of an eco route came at an SE pin of an
   untouched scan flop, so the first eco route stage now routes the whole
   scan enable afresh; that left 20,258 markers, twice the lost build's,
-  and the eco route stage has not run yet. One pin read 328.99 ps of slew
-  against 320 ps after the eco stage's design repair, on estimates; it is
-  not yet read on routed wires.
+  and the eco route stage has not run yet. Routed afresh, the scan enable
+  is slower: extracted after that stage, 912 SE pins are over the 320 ps
+  slew limit, up to 409.07 ps at a pin that read 269.27 ps on the first
+  route (read in an OpenROAD session that is not a flow stage). Both modes
+  hold the scan enable constant, and whether the electrical check judges
+  these pins has not been read.
 - **Core clock insertion**, 463.2 ps at SS against 350 ps, after three
   attempts (a built H-tree trunk, buffers every 100 um of tree wire, faster
   and cloned clock gates). The latest sinks stand at the far ends of the
