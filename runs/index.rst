@@ -391,15 +391,18 @@ SS and FF after the tree.
      - *Rebuild on a new machine*
    * - new layout of the present RTL
      - commit 7b2de9f (the five RTL mends), flow of commit 9bba016 through
-       the first route stage
-     - synthesis to the route repair stage and its extraction
+       the route repair stage and of commit 13186d5 from the eco stage
+     - GDS, partial sign-off run
      - -1.99 (placement); +16.50 (tree repair, estimates); -13.33 (global
-       routes); +1.13 (route, extracted)
-     - -0.022 (global routes); 0 (route, extracted)
+       routes); +1.13 (route, extracted); +4.56 (eco route, extracted);
+       every setup check passes in the sign-off command
+     - -0.022 (global routes); 0 (route, extracted); 0 (eco route)
      - +7.09 ps (tree repair, estimates); -46.23 ps (FF, global routes);
-       -44.06 ps, TNS -2.109 ns (route, extracted)
+       -44.06 ps, TNS -2.109 ns (route, extracted); +3.42 ps (eco route,
+       extracted); every hold check passes in the sign-off command
      - 0 (25.40%)
      - 4,691 router violations after the first route stage, 0 after the
-       route repair stage
-     - 206,655 cells at synthesis
+       route repair stage; 203 after the first eco route stage, 0 after the
+       eco route stage; the sign-off DRC check passes
+     - 206,655 cells at synthesis, 237,236 after the eco stage
      - *RTL mends and the new layout*

@@ -167,13 +167,183 @@ had to end, so its result depends on that budget.
    * - extraction of the routed database
      - 7.0 min
      - setup +1.13 ps at SS, hold -44.06 ps (hold TNS -2.109 ns) in func,
-       130 unannotated drivers, as on the earlier rebuild; the eco stage,
-       which repairs hold on these wires, has not run
+       130 unannotated drivers, as on the earlier rebuild
+   * - eco stage
+     - 13.9 min
+     - on the route's extracted wires: 297 slew misses (the worst
+       1,309.91 ps against 320 ps at a scan input pin of engine 1's pixel
+       ring) mended by 316 buffers on 293 nets and 18 resized cells; 285
+       hold endpoints mended by 179 hold buffers; 3 setup endpoints by 26
+       threshold swaps; 694 cells added in all, 1,299 nets rerouted
+       globally; setup +25.91 ps, hold +5.00 ps with those nets on
+       estimated wires
+   * - first eco route stage (budget 120 min)
+     - 103.4 min, two attempts
+     - the first attempt stopped about 10 minutes into its first step with
+       DRT-1231 at the SI pin of
+       ``g_engine[0].u_slice_engine.u_line_buffer.ring[0][157]``; the
+       retry took that net's wires off and went on: 11,854 violations after
+       the changed nets were routed (33.6 min), 3,433 after step 3
+       (41.4 min), 203 after step 4 (8.5 min); the budget stopped it before
+       step 5
+   * - eco route stage and its extraction (budget 120 min)
+     - 40.1 and 7.4 min
+     - 34 violations in the routes read in, 0 after step 6; setup +4.56 ps,
+       hold +3.42 ps in func at both corners on the extracted wires (TNS 0),
+       130 unannotated drivers
+   * - hold swap stage
+     - 4.3 min
+     - no endpoint under its 2 ps margin, no swap
+   * - scan input hold stage
+     - 7.9 min
+     - hold WNS +3.42 ps with the scan inputs under their shift budgets,
+       at or above the 2 ps margin: nothing to repair, database and SPEF
+       passed on
+   * - final stage and GDS
+     - 3.2 and 0.5 min
+     - 353,794 fillers, no antenna violation in OpenROAD's check, final
+       SPEF; GDS streamed with no orphan cell
 
-The route ends with no router violation. Setup on the extracted wires is
-+1.13 ps, against +29.33 ps on the rebuild before the mends, and hold
-misses by 44 ps with 2.1 ns of TNS, against -14.23 ps and -0.194 ns there.
-The critical paths were not read in this session, so whether the mends'
-new paths (``frame_cut`` to the engines' coding reset, ``chunk_clear``)
-cost the margin is not known. The eco stage and the stages after it, the
-sign-off run and the views are next.
+The layout of the present RTL is finished: its route ends with no router
+violation, and on its extracted wires OpenROAD reads setup +4.56 ps and
+hold +3.42 ps in func at SS and FF, with the scan inputs' shift budgets
+met. Setup on the route repair stage's wires was +1.13 ps, against
++29.33 ps on the rebuild before the mends; the eco stage's setup repair
+took the three endpoints under its margin up by threshold swaps. The
+critical paths were not read one by one, so whether the mends' new paths
+(``frame_cut`` to the engines' coding reset, ``chunk_clear``) set the
+margin is not known.
+
+The eco stage's slew repair left one pin over the limit in OpenROAD's
+check, on estimated wires for the changed nets: 323.96 ps against 320 ps at
+``g_engine[1].u_slice_engine.u_bp_search.p1_error[127]/SI``. The sign-off
+command's electrical check judges slew on the final layout.
+
+Partial sign-off run on the new layout
+--------------------------------------
+
+The sign-off command ran on the finished layout from a checkout of commit
+13186d5, with the routing check left out so that the run would end within
+the session (the check takes about three hours), and without the project,
+bench, coverage and mutants checks, whose last run (commit 7b2de9f) is on
+the same RTL and bench:
+
+.. code-block:: text
+
+   signoff run signoff/allanite_dsc.toml -j 10 --out OUT --only slack,clocks,
+     electrical,parasitics,corners,sdc,constrained,exceptions,placement,
+     macros,grid,antenna,power,ir,drc,lvs,equiv,rtl,structure,crossings,
+     size,frozen,gatesim
+
+Its verdict was SIGNOFF FAIL (18 passed; slack and electrical failed;
+clocks open; frozen and antenna not applicable), after 2 h 4 min on 10
+cores.
+
+Beside it ran ``make own-checks``, ``make gray-report`` and ``make views``
+on the same database, one after the other.
+
+.. list-table:: Checks of the partial run
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures and reasons
+   * - size, structure, equiv, crossings, placement, rtl, grid, macros,
+       parasitics, corners
+     - pass
+     - rtl: 108 of 136,552 compare points rest on 20,000 random cycles;
+       equiv and rtl compare with ``scan_en`` at 0
+   * - gatesim
+     - pass
+     - 24 of 24 items: every bench run passes on the synthesized and the
+       final netlist, from three random starts and from all ones
+   * - drc
+     - pass
+     - 90,104 markers, all in 16 rules that stock blocks break too, on the
+       196 of the die's 980 windows that the check draws
+   * - lvs
+     - pass
+     - 7 of 7 items; the kit has no LVS deck, so the check traces the GDS's
+       metal and vias to the cells' pins
+   * - slack
+     - fail, only on its pending row
+     - 36 of 37 items: every setup, hold, recovery, removal and pulse-width
+       item passes in func and shift at SS, TT and FF; the shift hold row
+       has nothing left to fail, so it is removed
+   * - electrical
+     - fail
+     - 7 of 13 items: slew over 320 ps at 36 scan enable pins at FF (up to
+       341.3 ps at ``g_engine[0].u_slice_engine.w_body[21]/SE``), 8 at TT
+       and 6 at SS, in func and shift alike
+   * - clocks
+     - open (pending)
+     - 38 of 40 items: clock-pin slew 129.61 ps against 60 ps at TT in func
+       and shift, 38 of 44,619 pins over, worst at
+       ``g_lane[3].u_lane_rx.pair[10]/CLK``
+   * - sdc, constrained, exceptions
+     - pass
+     - 27, 19 and 3 items; the resets are timed by ``set_max_delay`` alone
+   * - power
+     - pass
+     - 8 of 8 items: 260.8 mW at TT on ``test=workload`` (SRAM macros
+       132.7 mW, clock network 37.0 mW, leakage 4.4 mW)
+   * - ir
+     - pass
+     - 0.61% on VDD, 0.82% on VSS, with ideal supplies over each rail's 65
+       pin shapes on M7
+   * - frozen, antenna
+     - not applicable
+     - the configuration freezes nothing; the kit has no antenna rules
+
+Own checks, Gray-bus report and views on the same database:
+
+.. list-table:: Own checks of the new layout
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - four-state simulation (synthesized netlist)
+     - pass: no control output unknown after reset
+   * - scan shift (final netlist)
+     - pass: all 16 chains shift as the database orders them
+   * - Gray buses
+     - pass: worst 145.3 ps, skew 71.7 ps at SS and 73.5 ps, 34.4 ps at FF
+       (``lane2_read``), within 700 ps and 150 ps
+   * - clock trees
+     - fail: core_clk 395.9 to 480.6 ps at SS (skew 84.7 ps) and 261.8 to
+       342.5 ps at FF (skew 80.7 ps), against 350 ps and 80 ps; the lane
+       trees pass, lane 3's with 48.2 ps of skew and a largest slew of
+       133.4 ps at ``pair[10]/CLK``
+   * - SLVT share
+     - pass: 4.2% of 226,405 cells
+   * - planted faults of the own checks
+     - each caught
+   * - hand-off views
+     - pass: the models stay within +2.42 ps at SS and +2.00 ps at FF of
+       the block at every port (``usb4_tx_data[32]``); OpenSTA reads setup
+       +4.56 ps and hold +9.74 ps at SS in func on the block
+
+Reading
+~~~~~~~
+
+- Every setup and hold check passes in both modes at every corner: the
+  eco stage's hold repair under the scan inputs' shift budgets cleared the
+  shift hold miss of the lost layout, and the scan input hold stage found
+  nothing left under its margin.
+- The scan enable slew miss comes from the eco stage. The two nets' BUFx24
+  drivers were not in the route stage's database; the eco stage's slew
+  repair inserted them with a 10% margin on the global routes' estimates,
+  and after the eco route the far pins read up to 6.7% over the limit at
+  FF. In OpenROAD on the final database (a trial, not a committed stage)
+  the drivers' swap to SLVT took the worst pin only to 338.8 ps and left 32
+  pins over, so the wire sets the slew. The mend needs more buffers on those
+  nets in the eco stage, and the eco route and every later stage again.
+- Clock-pin slew: lane 3's ``pair[10]`` and ``pair[11]`` stand at x = 693.5
+  and 687.4 um, near the east edge, on the leaf net
+  ``clknet_3_1__leaf_lane3_clk_regs`` whose BUFx16f driver is at
+  x = 553.6 um and whose eleven other flops are at x = 529 to 538 um. The
+  other 37 pins over the limit were not read one by one.
+- The core tree's skew, 63.7 ps on the lost layout of the RTL before the
+  mends, is 84.7 ps here; the latest sink at SS is a register of engine 0's
+  chunk builder and the earliest one of engine 0's pixel ring. The cause was
+  not read further.
