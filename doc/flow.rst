@@ -817,9 +817,12 @@ that database, so the repairs and their routes are part of the chain.
 On the lost build's hold swap database, the repair alone (the stage without
 its route, in a session of its own) found the three endpoints and inserted
 three hold buffers, which left func hold at +3.49 ps and setup at
-+30.08 ps on estimated wires for the new nets. The whole stage, with its
-route, has not run yet, and neither has the eco stage with the scan input
-budgets.
++30.08 ps on estimated wires for the new nets. On the layout of the present
+RTL the eco stage repaired hold under the scan input budgets, and the scan
+input hold stage then found every hold slack at or above its margin
+(+3.42 ps) and passed the database on without a route (*RTL mends and the
+new layout* in ``runs/``); its repair and route have not run on a layout
+that needed them.
 
 ``flow/finish.tcl`` fills the empty sites with decaps and fillers of all three
 threshold flavours, since the placer takes the implant of each gap's

@@ -5,14 +5,13 @@ Allanite-DSC is delivered as one flat hard block, and the router places two
 copies. You place, time and check it at the top from the views that
 ``make views`` builds, and you drive it as *Interface* describes.
 
-The layout figures on this page come from the final layout of the rebuild
-(flow of commit b1883bb to the eco stage, then the eco route stage and the
-hold swap stage of commit 95e8e86; *Rebuild with the routing and timing
-fixes* in ``runs/``). Its detailed route ends with no router violation, and
-its timing was repaired on the routed and extracted wires. The views and
-reports were made from it with the scripts of commit 95e8e86, on the
-parasitics that the final stage extracted (*Hand-off views and Gray-bus
-report on the final layout* in ``runs/``). The platform has one set of
+The layout figures on this page come from the final layout of the present
+RTL (flow of commit 9bba016 through the route repair stage, and of commit
+13186d5 from the eco stage to the GDS; *RTL mends and the new layout* in
+``runs/``). Its detailed route ends with no router violation, and its
+timing was repaired on the routed and extracted wires. The views and
+reports were made from it with the scripts of commit 13186d5, on the
+parasitics that the final stage extracted. The platform has one set of
 extraction rules, and that SPEF is the same as the sign-off's own extraction
 at SS, TT and FF.
 
@@ -154,7 +153,7 @@ inside the block. The insertion delay is the latest arrival at a register or
 SRAM clock pin, measured from the clock pin with the 5% late derate of the
 constraints, and the skew is the spread of those arrivals.
 
-.. list-table:: Clock trees of the delivered layout (``python3 scripts/layout_check.py clock_tree`` in ``make own-checks``, commit 95e8e86)
+.. list-table:: Clock trees of the delivered layout (``python3 scripts/layout_check.py clock_tree`` in ``make own-checks``, commit 13186d5)
    :header-rows: 1
 
    * - Clock
@@ -163,43 +162,43 @@ constraints, and the skew is the spread of those arrivals.
      - Insertion, FF
      - Skew, FF
    * - ``core_clk``
-     - 463.2 ps
-     - 63.7 ps
-     - 307.7 ps
-     - 47.2 ps
+     - 480.6 ps
+     - 84.7 ps
+     - 342.5 ps
+     - 80.7 ps
    * - ``lane0_clk``
-     - 176.9 ps
-     - 17.6 ps
-     - 108.9 ps
-     - 9.0 ps
-   * - ``lane1_clk``
-     - 174.3 ps
-     - 17.4 ps
-     - 107.9 ps
-     - 9.3 ps
-   * - ``lane2_clk``
-     - 179.1 ps
-     - 19.4 ps
-     - 111.1 ps
-     - 10.0 ps
-   * - ``lane3_clk``
-     - 197.7 ps
-     - 27.0 ps
-     - 125.3 ps
-     - 17.1 ps
-   * - ``cfg_clk``
-     - 347.2 ps
+     - 181.4 ps
      - 19.3 ps
-     - 244.2 ps
-     - 12.7 ps
+     - 109.2 ps
+     - 7.8 ps
+   * - ``lane1_clk``
+     - 176.8 ps
+     - 20.7 ps
+     - 108.0 ps
+     - 8.2 ps
+   * - ``lane2_clk``
+     - 175.2 ps
+     - 21.6 ps
+     - 109.5 ps
+     - 10.9 ps
+   * - ``lane3_clk``
+     - 221.4 ps
+     - 48.2 ps
+     - 157.3 ps
+     - 47.5 ps
+   * - ``cfg_clk``
+     - 365.4 ps
+     - 37.0 ps
+     - 263.7 ps
+     - 31.9 ps
 
 The specification asks for at most 350 ps of insertion and 80 ps of skew on
 the core tree and on each lane tree. The lane trees meet both at both
-corners, and ``cfg_clk`` has no limit. The core tree meets its skew limit at
-both corners and its insertion limit at FF, but misses the insertion limit
-at SS by 113.2 ps; its latest sink is a register of lane 0's deskew store at
-the west end. A transport layer whose clock is matched to 350 ps of
-insertion therefore sees the block's core registers up to 113 ps late at
+corners, and ``cfg_clk`` has no limit. The core tree meets its insertion
+limit at FF, but misses it at SS by 130.6 ps and misses its skew limit by
+4.7 ps at SS and 0.7 ps at FF; its latest sink at SS is a register of
+engine 0's chunk builder. A transport layer whose clock is matched to 350 ps
+of insertion therefore sees the block's core registers up to 131 ps late at
 SS. The timing models carry the
 insertion of each clock as ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs, without derate.
@@ -286,7 +285,7 @@ and a clock-to-output arc is the latest arrival at the pin, as a table over
 the load. At every port the models agree with the block's own timing within
 the tolerance below.
 
-.. list-table:: Models against the block (``make views``, commit 95e8e86)
+.. list-table:: Models against the block (``make views``, commit 13186d5)
    :header-rows: 1
 
    * - Figure
@@ -296,14 +295,14 @@ the tolerance below.
      - 241
      - 241
    * - largest setup difference, model less block
-     - +2.84 ps (``usb4_bw_req``)
-     - +2.25 ps (``usb4_bw_req``)
+     - +2.42 ps (``usb4_tx_data[32]``)
+     - +2.00 ps (``usb4_tx_data[32]``)
    * - largest hold difference at an input
      - under 0.01 ps
      - under 0.01 ps
    * - output hold, model less block
-     - up to +22.85 ps (``usb4_tx_data[33]``)
-     - up to +12.17 ps (``usb4_tx_data[33]``)
+     - up to +21.51 ps (``usb4_tx_data[0]``)
+     - up to +11.69 ps (``usb4_tx_data[0]``)
 
 The comparison times each of the 241 data ports twice under
 ``scripts/views/ports.sdc``: once in the block's netlist with its SPEF, and
@@ -394,7 +393,7 @@ final layout with its SPEF, at SS and FF, and writes
 ``build/flow/gray_report.txt``. The copy in ``runs/gray_report.txt`` comes
 from the delivered layout.
 
-.. list-table:: Gray pointer buses (``make gray-report``, commit 95e8e86)
+.. list-table:: Gray pointer buses (``make gray-report``, commit 13186d5)
    :header-rows: 1
 
    * - Figure
@@ -402,12 +401,12 @@ from the delivered layout.
      - FF
      - Limit
    * - worst bit
-     - 122.2 ps (``lane1_write``)
-     - 63.8 ps (``lane1_write``)
+     - 145.3 ps (``lane2_read``)
+     - 73.5 ps (``lane2_read``)
      - 700 ps
    * - largest skew within a bus
-     - 40.0 ps (``lane1_write``)
-     - 19.0 ps (``lane1_write``)
+     - 71.7 ps (``lane2_read``)
+     - 34.4 ps (``lane2_read``)
      - 150 ps
 
 Every bus meets both limits at both corners. Both flops of every bit lie
@@ -417,32 +416,22 @@ What was run
 ------------
 
 ``make views``, ``make gray-report`` and ``make own-checks`` ran on the
-delivered layout at commit 95e8e86 (*Hand-off views and Gray-bus report on
-the final layout* in ``runs/``). The views were read back as follows: the GDS
-in KLayout (one top cell, outline equal to the die), the abstract and both
-models in a small OpenROAD top that places the block and times its ports,
-and the netlist, the SPEF and both SDC files in OpenSTA. The ``func`` SDC
-view gives setup +30.08 ps and hold +9.53 ps at SS, and the ``shift`` view
-gives setup +368.16 ps and hold -30.81 ps at SS, the miss at the scan inputs
-listed below.
+delivered layout at commit 13186d5 (*RTL mends and the new layout* in
+``runs/``). The views were read back as follows: the GDS in KLayout (one top
+cell, outline equal to the die), the abstract and both models in a small
+OpenROAD top that places the block and times its ports, and the netlist,
+the SPEF and both SDC files in OpenSTA. The ``func`` SDC view gives setup
++4.56 ps and hold +9.74 ps at SS, and the ``shift`` view gives setup
++356.87 ps and hold +18.82 ps at SS.
 
-The sign-off command's whole run on this layout (*Whole sign-off run on the
-final layout* in ``runs/``) was stopped unfinished when its machine was shut
-down. Before the stop it passed DRC (no rule that stock blocks keep is
-broken), LVS (every pin and port on its net, no short between the supplies),
-the electrical, power, IR-drop, grid and macro checks and every setup and
-func hold check, and it found the shift hold miss at the scan inputs. Its
-routing, clocks, sdc, constrained and exceptions checks had not reported,
-and it gave no verdict. The static drop figures on this page are therefore
-still those of the bus-port layout.
-
-That layout was lost with its machine, and it carries the RTL before five
-mends of the link layer, the rate control, the packer and the chunk stores
-(*RTL mends and the new layout* in ``runs/``). The layout of the present RTL
-is being built and has no final stage yet, so the figures on this page are
-still those of the lost layout, and the views must be built again from the
-new one. Its eco stage repairs hold at the scan inputs under their shift
-budgets, so its views will differ from the lost layout's there.
+A partial run of the sign-off command on this layout (every check but the
+routing check and the project, bench, coverage and mutants checks) passed
+DRC (no rule that stock blocks keep is broken), LVS (every pin and port on
+its net), the power, IR-drop (0.61% on VDD, 0.82% on VSS), grid and macro
+checks, and every setup and hold check in both modes at SS, TT and FF. It
+failed the electrical check on scan enable slew (36 pins up to 341.3 ps at
+FF against 320 ps) and the clock-pin slew limit (129.61 ps against 60 ps at
+TT at 38 pins). The routing check was not run on this layout.
 
 No top was routed to the pins, no supply grid was joined to the straps, and
 no top-level DRC, LVS or IR-drop analysis was made. The models were not
@@ -451,14 +440,11 @@ comparison were run on the bus-port layout only.
 
 These remain open for integration:
 
-* Hold in ``shift`` misses by up to 31.7 ps at three scan inputs, from
-  ``scan_in[5]`` at worst. The scan input hold stage (``make scan_hold``)
-  repairs them but has not yet run whole, and the delivered database was
-  lost with its machine, so the views must be built again from the layout of
-  the present RTL.
-* The core tree's insertion delay (463.2 ps at SS) exceeds the
+* The core tree's insertion delay (480.6 ps at SS) exceeds the
   specification's 350 ps, which moves the USB4 budgets against the
-  transport layer; its skew is within 80 ps.
+  transport layer, and its skew (84.7 ps at SS) exceeds 80 ps.
+* Scan enable slew and clock-pin slew miss the sign-off command's limits,
+  as above; both are inside the block.
 * The SRAMs have no layout, and their timing rests on a typical view only.
 * The hold through the models at the outputs is optimistic, as described
   above.

@@ -10,9 +10,9 @@ transport layer. It is implemented flat in ASAP7 at an 850 MHz core clock with
 
 ![Final layout](runs/routed.png)
 
-The picture is the final routed layout of the rebuild of the RTL before
-the five mends (Status), drawn from the hold swap stage's database (flow of
-commit 95e8e86; `scripts/route_def.tcl` with
+The picture is the final routed layout of the present RTL, drawn from the
+hold swap stage's database (flow of commit 13186d5 from the eco stage on,
+of commit 9bba016 before it; `scripts/route_def.tcl` with
 `ROUTE_DB=build/allanite_dsc/hold_swap.odb`, then `scripts/route_image.py`):
 signal wires on M4 to M6 in grey, the 30 SRAMs in blue along the north edge
 with the channels between their columns, clock wires from M4 up in pink and
@@ -30,20 +30,28 @@ final layout, and the block has known misses (Open items).
   did not end an open frame, VB-ID taken from lanes that had not seen an SR
   since their reset, the rc_edge_factor product formed in 9 bits, and a
   chunk store that lost its chunk boundaries after an overflow (*RTL mends
-  and the new layout* in `runs/`). The block is laid out again by a new run
-  from synthesis, not by an ECO, because the build folder with the rebuilt
-  layout was lost with its machine before the mends. That run, started at
-  commit 026344f, has reached the route repair stage with no router
-  violation (setup +1.13 ps, hold -44.06 ps on its extracted wires, before
-  the eco stage's hold repair); the eco stage and everything after it have
-  not run.
-- No layout of the present RTL exists, so every layout figure below comes
-  from an earlier layout of the RTL before the mends, as its Run column
-  says. The last whole sign-off run on a final layout (commit 95e8e86) was
-  stopped unfinished with no verdict (*Whole sign-off run on the final
-  layout* in `runs/`); the rebuild on the next machine reached the first
-  eco route stage (*Rebuild on a new machine*) and was lost with its
-  machine too.
+  and the new layout* in `runs/`). The block was laid out again from
+  synthesis, not by an ECO, because the build folder with the earlier
+  layout was lost with its machine before the mends. That layout is
+  finished: flow of commit 9bba016 through the route repair stage, and of
+  commit 13186d5 from the eco stage to the GDS. No script or patch of an
+  ECO or metal change of the earlier layouts is left outside the flow: the
+  eco, eco route, hold swap and scan input hold stages are part of
+  `make gds`.
+- A partial sign-off run on that layout (`signoff run --only` with 23
+  checks, commit 13186d5; verdict SIGNOFF FAIL, as any run with a failing
+  check) passed 18 of them, among them drc, lvs, gatesim, equiv, rtl,
+  crossings, power, ir, parasitics, corners, sdc, constrained and
+  exceptions; frozen and antenna had nothing to judge. The slack check
+  passed every setup and hold item in func and shift at SS, TT and FF and
+  failed only because the shift hold row of `signoff/pending` had nothing
+  left to fail; that row is removed. The electrical check fails on scan
+  enable slew (36 pins over 320 ps at FF, up to 341.3 ps, on two nets that
+  the eco stage buffered), and the clocks check is open on clock-pin slew
+  (129.61 ps against 60 ps at TT at 38 pins). The routing check (about three
+  hours) was left out so that the run would end within the session, and
+  the project, lock, bench, coverage and mutants checks were not repeated
+  (their last run, commit 7b2de9f, is on the same RTL and bench).
 - `signoff run --release` has not been run, and release 1.0 has not been
   made (see Release 1.0).
 
@@ -60,77 +68,78 @@ Trial synthesis).
 | Coding rate, 6 slices at full link rate | at least 1,080 Mpixel/s | 1,674.2 Mpixel/s | `test=workload` of the bench check, `signoff run --only lock,design,bench,coverage,mutants`, commit 7b2de9f | met |
 | Acceptance run: +-300 ppm, downspread, 8 symbols of skew, bit-exact | within 50,000 core cycles | met, no overflow | `test=acceptance`, same run | met |
 | Testbench on the RTL | every run passes | 12 of 12 runs, 28.4 s of simulation together (at most 12 runs and 40 s) | same run; `make test`, same commit | met |
-| Testbench on the netlists (gatesim) | every run passes on the synthesized and the final netlist | not run on the present RTL's netlists; before the mends, `test=reset_sweep` failed on the synthesized netlist (30 errors) from a race in the bench's register-port task; with the task driving 1 ps after the clock edge every run passes on the synthesized netlist from all four starts; the final netlist is being rebuilt | whole sign-off run, commit 95e8e86 (stopped); `signoff run --only gatesim`, commit edc1e8f | open |
+| Testbench on the netlists (gatesim) | every run passes on the synthesized and the final netlist | 24 of 24 items: every run passes on both netlists from three random starts and from all ones | partial sign-off run, commit 13186d5 | met |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 19 of 20 | same run | met |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.3% of branches | same run | met |
-| Setup at SS, 5% OCV, 850 MHz | WNS 0 at sign-off | every setup check passes in func and shift at SS, TT and FF; +30.08 ps at SS in func in OpenSTA on the final views | whole sign-off run, commit 95e8e86 (stopped); `make views`, commit 95e8e86 | met |
-| Hold at SS, TT and FF | 0 | func: every check passes (+3.49 ps at FF in OpenROAD); shift: -31.1 ps at SS, -31.7 ps at TT, -31.6 ps at FF, from `scan_in[5]` (3 endpoints at FF) | whole sign-off run, commit 95e8e86 (stopped); `make hold_swap`, commit 95e8e86 | open |
-| Cells | planned size corrected to about 205,000 at synthesis | 206,655 in Yosys's count; the size check has not judged the present RTL (205,431 passed before the mends) | `make synth`, commit 026344f; whole sign-off run, commit 95e8e86 (stopped) | met |
-| Die area | at most 97,051 um2 (outline at RTL freeze) | 97,050 um2, held by the floorplan (52.3% starting utilization) | `make floorplan`, commit b1883bb; goals check not reached | met |
+| Setup at SS, 5% OCV, 850 MHz | WNS 0 at sign-off | every setup check passes in func and shift at SS, TT and FF; +4.56 ps at SS in func in OpenSTA on the final views | partial sign-off run, commit 13186d5; `make views`, commit 13186d5 | met |
+| Hold at SS, TT and FF | 0 | every hold check passes in func and shift at SS, TT and FF, the scan inputs in shift among them; +3.42 ps in func in OpenROAD after the eco route | partial sign-off run, commit 13186d5; `make eco_route`, commit 13186d5 | met |
+| Cells | planned size corrected to about 205,000 at synthesis | 206,655 in Yosys's count; the size check passes | `make synth`, commit 026344f; partial sign-off run, commit 13186d5 | met |
+| Die area | at most 97,051 um2 (outline at RTL freeze) | 97,050 um2, held by the floorplan (52.4% starting utilization) | `make floorplan`, flow of commit 9bba016 | met |
 | Pins on their edges, lanes in PHY order in their quarters | | met, and the check's three planted faults caught | `make check-floorplan`, commit b1883bb | met |
-| SLVT share | at most 28% of cells | 4.3% of 224,935 cells | `make own-checks`, commit 95e8e86 | met |
-| Core clock tree | skew 80 ps, insertion 350 ps | skew 63.7 ps, insertion 463.2 ps at SS; 47.2 ps, 307.7 ps at FF | `make own-checks`, commit 95e8e86 | open (insertion) |
-| Lane clock trees | skew 80 ps, insertion 350 ps | at most 27.0 ps skew and 197.7 ps at SS | same run | met |
-| Clock-pin slew | 60 ps at TT | not judged on a final layout (clocks check not reached); 90.5 ps at 10 of 43,659 pins on the bus-port layout; 57.9 ps at most on the rebuild's routed database, read in an OpenROAD session that is not a committed check | `make signoff`, commit fe85170; *Rebuild on a new machine*, `route.odb` of commit ad306fc | open |
-| Gray pointer buses | 700 ps, 150 ps skew | worst 122.2 ps, skew 40.0 ps at SS; 63.8 ps, 19.0 ps at FF (`lane1_write`) | `make gray-report`, commit de5f3e8 (`runs/gray_report.txt`) | met |
-| Global route | no overflow | no overflow, 25.5% of resources | `make grt`, commit b1883bb | met |
-| Detailed route | no router violation | rebuild: 0 after the route repair stage, 20,258 after the first eco route's first step, eco route not yet run; lost layout: 0 after the eco route | `make route`, commit ad306fc; `make eco_route_initial`, commit 18f2ac3; `make eco_route`, commit 39cc208 | open |
-| DRC | no rule that stock blocks keep | passes; 90,134 markers, all in 17 rules that stock blocks break | whole sign-off run, commit 95e8e86 (stopped) | met |
-| LVS | every pin and port on its net | passes, no VDD-to-VSS short | same run | met |
-| Routing rules (sign-off command) | the technology LEF's rules | not judged on the final layout (check not reached) | same run | open |
-| Electrical: slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | passes | same run | met |
-| Power at TT, workload | reported | power check passes; its figure was not kept with the stopped run (267.4 mW on the bus-port layout, commit fe85170) | same run | reported |
-| Static IR drop | at most 3% per rail | passes; figure not kept (1.01% VDD, 0.83% VSS on the bus-port layout, commit fe85170) | same run | met |
-| Equivalence and RTL match of the final netlist | proved | equiv and rtl pass | same run | met |
-| Four-state simulation: no control output unknown after reset | | pass on the synthesized netlist (the RTL does not compile in Icarus 13) | `make own-checks`, commit 95e8e86 | met on the netlist |
-| Scan shift through all 16 chains at 200 MHz | | pass, 44,428 flops, final netlist | same run | met |
-| Hand-off views | models within 5 ps of the block at every port | +2.84 ps at SS, +2.25 ps at FF, at `usb4_bw_req` | `make views`, commit 95e8e86 | met |
+| SLVT share | at most 28% of cells | 4.2% of 226,405 cells | `make own-checks`, commit 13186d5 | met |
+| Core clock tree | skew 80 ps, insertion 350 ps | skew 84.7 ps, insertion 480.6 ps at SS; 80.7 ps, 342.5 ps at FF | `make own-checks`, commit 13186d5 | open (skew and insertion) |
+| Lane clock trees | skew 80 ps, insertion 350 ps | at most 48.2 ps skew (lane 3) and 221.4 ps at SS | same run | met |
+| Clock-pin slew | 60 ps at TT | 129.61 ps at `g_lane[3].u_lane_rx.pair[10]/CLK`, 38 of 44,619 clock pins over, in func and shift | partial sign-off run, commit 13186d5 | open |
+| Gray pointer buses | 700 ps, 150 ps skew | worst 145.3 ps, skew 71.7 ps at SS; 73.5 ps, 34.4 ps at FF (`lane2_read`) | `make gray-report`, commit 13186d5 (`runs/gray_report.txt`) | met |
+| Global route | no overflow | no overflow, 25.40% of resources | `make grt`, flow of commit 9bba016 | met |
+| Detailed route | no router violation | 0 after the eco route stage (34 read in, 0 after step 6) | `make eco_route`, commit 13186d5 | met |
+| DRC | no rule that stock blocks keep | passes; 90,104 markers, all in 16 rules that stock blocks break, on the 196 of 980 windows that the check draws | partial sign-off run, commit 13186d5 | met |
+| LVS | every pin and port on its net | passes (7 of 7 items) | same run | met |
+| Routing rules (sign-off command) | the technology LEF's rules | not judged on the final layout: the check was left out of the partial run for its three hours | same run | open |
+| Electrical: slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | fails: slew over 320 ps at 36 scan enable pins at FF (up to 341.3 ps), 8 at TT and 6 at SS, on two nets that the eco stage buffered; capacitance, fanout and port buffers pass | same run | open |
+| Power at TT, workload | reported | 260.8 mW (132.7 mW in the SRAM macros, 37.0 mW in the clock network, 4.4 mW leakage) on `test=workload` | partial sign-off run, commit 13186d5 | reported |
+| Static IR drop | at most 3% per rail | 0.61% on VDD, 0.82% on VSS, with ideal supplies over the 65 M7 pin shapes of each rail | same run | met |
+| Equivalence and RTL match of the final netlist | proved | equiv and rtl pass (108 of 136,552 compare points over 20,000 random cycles) | same run | met |
+| Four-state simulation: no control output unknown after reset | | pass on the synthesized netlist (the RTL does not compile in Icarus 13) | `make own-checks`, commit 13186d5 | met on the netlist |
+| Scan shift through all 16 chains at 200 MHz | | pass, final netlist | same run | met |
+| Hand-off views | models within 5 ps of the block at every port | +2.42 ps at SS, +2.00 ps at FF, at `usb4_tx_data[32]` | `make views`, commit 13186d5 | met |
 | Routing layers | M1 to M7 | nothing above M7 | `make check-floorplan`, commit b1883bb | met |
 | CI time | 20 minutes | 80 minutes (4,778 s); 42 minutes (2,521 s) on commit 39cc208 | CI run of commit ad306fc | missed |
 
-The figures of commit 95e8e86 come from the rebuild's final layout: the flow
-of commit b1883bb to the eco stage, the eco route stage of commit 39cc208
-and the hold swap stage of commit 95e8e86 (*Rebuild with the routing and
-timing fixes*, *Hand-off views and Gray-bus report on the final layout*,
-*Whole sign-off run on the final layout* in `runs/`). That layout was lost
-with its machine. The rebuild from the same flow on the new machine repeats
-the recorded figures through the tree repairs, but its global route differs
-(see *Rebuild on a new machine* in `runs/`), so its later figures will not
-be those of the lost layout; a second global route on the new machine
-repeated the first to the digit. ASAP7 states no antenna
-rules, so the antenna check has nothing to measure.
+The figures of commit 13186d5 come from the final layout of the present
+RTL: the flow of commit 9bba016 through the route repair stage and of
+commit 13186d5 from the eco stage to the GDS (*RTL mends and the new
+layout* in `runs/`, with its partial sign-off run). Rows that name an older
+commit were not measured again on it: the floorplan check's rows (pins and
+routing layers) come from the same floorplan on an earlier layout, and CI
+time from earlier CI runs. ASAP7 states no antenna rules, so the antenna
+check has nothing to measure.
 
 ### Open items
 
 Each is in `signoff/pending` with its figures, where the sign-off command
 judges it:
 
-- **Shift hold at the scan inputs**, -31.7 ps at worst (TT) on the lost
-  layout. The func constraints that every repair stage read held `scan_in`
-  at 0, so no stage saw the scan inputs' shift budgets, which count from
-  the mean arrival of the chain's clock; the first flop of chain 5 sees its
-  clock 33.6 ps after that mean. The eco stage now repairs hold under those
-  budgets, and on the rebuild it took that flop from -33.24 ps to +8.66 ps
-  at FF on estimated wires (commit cd79727). The scan input hold stage
-  (`make scan_hold`) checks them again after the eco route; the sign-off
-  command has not judged them on a rebuilt layout yet.
-- **Eco route**: on the earlier layouts each DRT-1231 stop of an eco route
-  came at an SE pin of an untouched scan flop, and its cause was not found.
-  The retry of `scripts/eco_route.sh` routes the named pin's net afresh and
-  runs the stage again, at the cost of one repeated first step for each
-  stop. Routing the whole scan enable afresh ahead of time avoided the stops
-  but left 912 SE pins over the 320 ps slew limit, which the slew check
-  counts although both modes hold the scan enable constant, so the first
-  eco route stage no longer does it (commit c0eed21).
-- **Core clock insertion**, 463.2 ps at SS against 350 ps, after three
+- **Scan enable slew**: the sign-off command's electrical check finds 36
+  scan enable pins over the 320 ps slew limit at FF (up to 341.3 ps at
+  `g_engine[0].u_slice_engine.w_body[21]/SE`), 8 at TT and 6 at SS, on two
+  nets that the eco stage's slew repair buffered on estimated wires with a
+  10% margin. A trial in OpenROAD on the final database, not a committed
+  stage, swapped their two BUFx24 drivers to SLVT: 338.8 ps, 32 pins still
+  over, so the wire, not the driver, sets the slew, and the mend needs more
+  buffers on those nets and a route of them.
+- **Core clock tree**: insertion 480.6 ps at SS against 350 ps, after three
   attempts (a built H-tree trunk, buffers every 100 um of tree wire, faster
-  and cloned clock gates). The latest sinks stand at the far ends of the
-  696.6 um strip; skew is within 80 ps.
-- **Gate simulation**: with the bench fix for the register-port race every
-  run passes on the synthesized netlist; the final netlist is being rebuilt
-  and has not been simulated with it.
-- **Routing rules and clock-pin slew** are not yet judged on the final
-  layout.
+  and cloned clock gates), and skew 84.7 ps at SS and 80.7 ps at FF against
+  80 ps on the present layout. The latest sinks stand at the far ends of the
+  696.6 um strip.
+- **Eco route**: each DRT-1231 stop of an eco route has come at a scan pin
+  of a flop (SE on the earlier layouts, SI of
+  `g_engine[0].u_slice_engine.u_line_buffer.ring[0][157]` on the present
+  one), and its cause was not found. The retry of `scripts/eco_route.sh`
+  routes the named pin's net afresh and runs the stage again, at the cost
+  of one repeated first step for each stop (about 20 minutes on the present
+  layout). Routing the whole scan enable afresh ahead of time avoided the
+  stops but left 912 SE pins over the 320 ps slew limit, which the slew
+  check counts although both modes hold the scan enable constant, so the
+  first eco route stage no longer does it (commit c0eed21).
+- **Clock-pin slew**: 129.61 ps against 60 ps at TT at 38 of 44,619 clock
+  pins. The worst, lane 3's `pair[10]` and `pair[11]` at the east edge,
+  share a leaf net with eleven flops about 150 um to the west, next to the
+  leaf buffer; the other pins over the limit were not read one by one.
+- **Routing rules** are not yet judged on the final layout of the present
+  RTL: the routing check was left out of the partial run for its three
+  hours.
 - **CI time**: 80 minutes on commit ad306fc (42 minutes on commit 39cc208)
   against 20. CI runs synthesis and placement of the full-size netlist,
   which take most of that time on one core; a smaller flow would drop the
@@ -139,7 +148,7 @@ judges it:
   plan as equivalent or impractical to catch.
 - **Model hold at the outputs**: the Liberty models give the latest
   clock-to-output arrival for hold too, so hold through them at the outputs
-  is optimistic by up to 22.85 ps (*Integration notes*).
+  is optimistic by up to 21.51 ps at SS (*Integration notes*).
 
 ## Release 1.0
 
@@ -166,13 +175,13 @@ builds the present RTL (*RTL mends and the new layout*):
 | global route | 15.1 min | 17.9 min | 8.7 min |  |
 | first detailed-route stage (`route_initial`) | 115 min | 154 min | 102 min | 47.8 GB with 17 GB of swap |
 | route repair stage (`route`) | 85 min | 106 min | 73 min (budget 91 min) | 47.7 GB with 15 GB of swap |
-| extraction and eco stage (`eco`) | 8 and 109 min (route included) | 8 and 19.5 min | not yet run |  |
-| first eco route stage (`eco_route_initial`) | part of the eco stage | not run whole | not yet run |  |
-| eco route stage (`eco_route`) and its extraction | 59.8 and 5.5 min | not run | not yet run | 47.7 GB |
-| hold swap stage | 3.6 min | not run | not yet run |  |
-| scan input hold stage | not run | not run | not yet run |  |
-| final stage and GDS | 3.1 min and under 1 min | not run | not yet run |  |
-| whole sign-off run | about 3 h 20 min in the earlier whole runs (*Whole sign-off run on the first routed layout*) | not run | not yet run | 21 to 26 GB |
+| extraction and eco stage (`eco`) | 8 and 109 min (route included) | 8 and 19.5 min | 7.0 and 13.9 min |  |
+| first eco route stage (`eco_route_initial`) | part of the eco stage | not run whole | 103.4 min (budget 120 min, one DRT-1231 retry) | about 47 GB with 15 GB of swap |
+| eco route stage (`eco_route`) and its extraction | 59.8 and 5.5 min | not run | 40.1 and 7.4 min | 47.7 GB |
+| hold swap stage | 3.6 min | not run | 4.3 min |  |
+| scan input hold stage | not run | not run | 7.9 min (nothing to repair) |  |
+| final stage and GDS | 3.1 min and under 1 min | not run | 3.2 min and under 1 min |  |
+| whole sign-off run | about 3 h 20 min in the earlier whole runs (*Whole sign-off run on the first routed layout*) | not run | not run whole; 2 h 4 min on 10 cores without the routing check | 21 to 26 GB |
 
 On the first machine that was about 8 h 25 min of stages before the scan
 input hold stage, and about 12 hours with the sign-off run. On the new
