@@ -84,7 +84,7 @@ $(STAMPS)/extract.sha: FORCE
 	@$(STAMP) $@ flow/extract.tcl $(COMMON) $(PLACE_SDC)
 
 $(STAMPS)/eco.sha: FORCE
-	@$(STAMP) $@ flow/eco.tcl $(COMMON) $(PLACE_SDC)
+	@$(STAMP) $@ flow/eco.tcl flow/clock_eco.tcl $(COMMON) $(PLACE_SDC)
 
 $(STAMPS)/eco_route_initial.sha: FORCE
 	@$(STAMP) $@ flow/eco_route_initial.tcl flow/reroute_pins.tcl scripts/eco_route.sh flow/route_schedule.tcl $(COMMON)

@@ -692,7 +692,25 @@ and leaves shorts and spacing violations behind. ``flow/eco.tcl`` reads that
 SPEF into each corner by name and then the SDC, so that the port budgets
 count from the routed tree, and repairs in four steps:
 
-#. Slew, capacitance and fanout are repaired with margins of 10%. The scan
+#. The clock trees are repaired (``flow/clock_eco.tcl``). For every leaf of
+   every tree, a leaf whose registers span more than 60 um is parted at its
+   widest gap, the further part driven by a buffer of the same cell from
+   the leaf driver's own input net, and a leaf driver more than 15 um from
+   the centre of its registers is moved there. In the core tree, each
+   balancing chain gives up the buffers that make its group later than the
+   latest register that the tree must keep (the latest that a group keeps
+   with its chain gone, or 455 ps at SS where that is later), and a leaf
+   whose earliest register is more than 60 ps before that latest gets BUFx2
+   cells at its driver's input. The tree stage balances on placement
+   estimates, and on the extracted routes of commit 13186d5 the core
+   groups' mean arrivals moved by -42.0 to +27.4 ps from them. The moved and
+   new cells are legalized with every other cell locked and their nets
+   routed globally again; their parasitics are not estimated again in the
+   stage.
+#. Slew, capacitance and fanout are repaired with a slew margin of 25% and
+   a capacitance margin of 10%: the wires of the changed nets are estimates
+   from their global routes, and with a 10% slew margin two scan enable
+   nets came out of the route up to 341.3 ps at FF against 320 ps. The scan
    inputs' case analysis of the func constraints is released for this
    repair: held at 0, the nets from the scan input buffers at the west edge
    to the first flop of each chain, up to 628 um long, were constants to the

@@ -51,7 +51,8 @@ proc legalize_changed {} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] &&
-        [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        [dict get $masters_before $name] eq [[$inst getMaster] getName] &&
+        ![dict exists $::clock_eco_changed_insts $name]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -68,11 +69,36 @@ proc legalize_changed {} {
 # once.
 global_route -start_incremental
 
+# Repair the clock trees
+# Leaves whose sinks are far apart are parted and leaf buffers far from their
+# sinks are moved to them (flow/clock_eco.tcl), for every leaf of every tree;
+# the core tree's balancing chains are then trimmed where the extracted
+# routes made a group late, and the earliest leaves get delay. The core
+# tree's latest pin should stay within 455 ps at SS where the chains allow,
+# and its earliest within 60 ps of the latest. One BUFx2 is about 18 ps at SS.
+# The changed clock nets are not estimated again: a moved net keeps its
+# extracted parasitics and a new one has none until the eco route's
+# extraction (an estimate of single nets, est::estimate_parasitic_net, stopped
+# OpenROAD with a segmentation fault).
+source flow/clock_eco.tcl
+lassign [clock_eco_repair_leaves 1] parts moves
+puts "eco: $parts leaf parts, $moves leaf buffers moved"
+clock_eco_balance core_clk 18.0 455.0 60.0 1
+legalize_changed
+global_route -end_incremental -congestion_report_file $report_dir/eco_clock_congestion.rpt -verbose
+puts "eco: [dict size $clock_eco_changed_nets] clock nets routed again"
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+
 # Repair slew, capacitance and fanout
 # The chains re-ordered by leaf after the tree have hops across leaf groups,
 # and no repair follows the re-stitch before routing. On the global routes of
 # commit 49435e4, 771 pins were over the 320 ps slew limit, scan inputs up to
 # 1.55 ns, and two flop outputs over their capacitance limit.
+# The slew margin is 25%: the wires are estimates from the global routes, and
+# the routed wires of nets that this repair buffered with 10% of margin read
+# up to 341.3 ps at FF against the 320 ps limit (commit 13186d5).
 # The func constraints hold the scan inputs at 0, and the repair leaves every
 # net that a constant drives: with them held, the nets from the scan input
 # buffers at the west edge to the first flop of each chain, up to 628 um
@@ -81,7 +107,7 @@ global_route -start_incremental
 # for this repair only.
 report_check_types -max_slew -max_capacitance -max_fanout
 unset_case_analysis [get_ports scan_in*]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 10
 set_case_analysis 0 [get_ports scan_in*]
 report_check_types -max_slew -max_capacitance -max_fanout
 

@@ -406,3 +406,14 @@ SS and FF after the tree.
        eco route stage; the sign-off DRC check passes
      - 206,655 cells at synthesis, 237,236 after the eco stage
      - *RTL mends and the new layout*
+   * - clock tree repair in the eco stage
+     - commit 7b2de9f, flow of commit 9bba016 through the route repair
+       stage, eco stage with ``flow/clock_eco.tcl`` of this record
+     - eco route (in progress at the record's commit)
+     - +25.91 (eco stage, extracted and estimated)
+     - 0 (eco stage)
+     - +5.00 ps (eco stage, extracted and estimated)
+     - 
+     - 5,865 router violations after the first eco route stage
+     - 237,398 cells after the eco stage
+     - *Clock tree repair in the eco stage*

@@ -52,6 +52,16 @@ final layout, and the block has known misses (Open items).
   hours) was left out so that the run would end within the session, and
   the project, lock, bench, coverage and mutants checks were not repeated
   (their last run, commit 7b2de9f, is on the same RTL and bench).
+- The eco stage now also repairs the clock trees on the routed database
+  (`flow/clock_eco.tcl`: far-apart leaves parted, leaf buffers moved to
+  their sinks, the core tree's balancing chains trimmed on the extracted
+  wires) and buffers slew with a 25% margin instead of 10%, for the three
+  misses below that the earlier layout did not have (*Clock tree repair in
+  the eco stage* in `runs/`). Its layout is not finished: the eco stage and
+  the first eco route stage have run on the route of the present layout,
+  and the eco route stage had not ended at this commit. Until it is
+  finished, every figure in this README is that of the final layout of
+  commit 13186d5, whose eco stage did not have these repairs.
 - `signoff run --release` has not been run, and release 1.0 has not been
   made (see Release 1.0).
 
@@ -116,13 +126,20 @@ judges it:
   nets that the eco stage's slew repair buffered on estimated wires with a
   10% margin. A trial in OpenROAD on the final database, not a committed
   stage, swapped their two BUFx24 drivers to SLVT: 338.8 ps, 32 pins still
-  over, so the wire, not the driver, sets the slew, and the mend needs more
-  buffers on those nets and a route of them.
+  over, so the wire, not the driver, sets the slew. The eco stage's margin
+  is now 25%; the layout with it is not finished.
 - **Core clock tree**: insertion 480.6 ps at SS against 350 ps, after three
   attempts (a built H-tree trunk, buffers every 100 um of tree wire, faster
   and cloned clock gates), and skew 84.7 ps at SS and 80.7 ps at FF against
-  80 ps on the present layout. The latest sinks stand at the far ends of the
-  696.6 um strip.
+  80 ps on the present layout. The tree stage balances its groups on
+  placement estimates; on the extracted routes the group means moved by
+  -42.0 to +27.4 ps from them, the strip's ends earlier and groups of
+  engine 0 later, and the latest groups kept balancing buffers that the
+  routed wires no longer needed. The eco stage now trims those chains on
+  the extracted wires (7 chain buffers removed and 3 added on the route of
+  the present layout, whose registers read 396.1 to 478.7 ps at SS there);
+  the layout with it is not finished, so its skew and insertion are not
+  measured.
 - **Eco route**: each DRT-1231 stop of an eco route has come at a scan pin
   of a flop (SE on the earlier layouts, SI of
   `g_engine[0].u_slice_engine.u_line_buffer.ring[0][157]` on the present
@@ -136,7 +153,11 @@ judges it:
 - **Clock-pin slew**: 129.61 ps against 60 ps at TT at 38 of 44,619 clock
   pins. The worst, lane 3's `pair[10]` and `pair[11]` at the east edge,
   share a leaf net with eleven flops about 150 um to the west, next to the
-  leaf buffer; the other pins over the limit were not read one by one.
+  leaf buffer; 35 of the others are engine 0's chunk store registers on
+  three leaves whose drivers stand 38 to 43 um from their sinks. The eco
+  stage now parts such leaves and moves such drivers, for every leaf (2
+  parts and 26 moves on the present route); the layout with it is not
+  finished.
 - **Routing rules** are not yet judged on the final layout of the present
   RTL: the routing check was left out of the partial run for its three
   hours.
