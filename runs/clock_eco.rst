@@ -112,11 +112,37 @@ in a comment, so its stage was not run again.
        one thread) ran beside the first 80 minutes, and the router used up
        to 16 GB of swap
    * - eco route (``eco_route``)
-     - started with ``ROUTE_BUDGET=65``
+     - stopped after about 76 min
      - a first start with the budget of 120 minutes was stopped after a
-       minute, since it could not end within the session; see below
+       minute, since it could not end within the session, and the stage
+       was started again with ``ROUTE_BUDGET=65``. Its attempt 1 read the
+       5,865 violations in and stopped with DRT-1231 at the SI pin of
+       ``g_engine[1].u_slice_engine.u_line_buffer.ring[2][317]``, half way
+       through its first step (2,850 violations counted by then); attempt 2,
+       with that net routed afresh, was at half of the same step (2,857)
+       when the session's time ran short, and it was stopped. No eco route
+       database was written.
 
 The first eco route left far more violations than on the earlier run of
 this layout (203 after step 4): the eco stage changed more nets (562 slew
 buffers with the 25% margin against 316, and the clock repair's 49 nets),
 and its first step took 48.5 minutes against 33.6.
+
+State at the record's commit
+----------------------------
+
+The layout with the clock repair is not finished: ``eco.odb`` and
+``eco_route_initial.odb`` of this run exist in the build folder, the eco
+route stage has not ended, and nothing after it has run. The clock trees'
+skew and insertion, the clock-pin slew and the scan enable slew of the new
+layout are therefore not measured; every README figure is still that of the
+final layout of commit 13186d5.
+
+Both DRT-1231 stops of this run came at SI pins of line buffer ring
+registers. The next start of the route stages can name both pins ahead
+(the environment variable ``ECO_ROUTE_PINS``, as ``scripts/eco_route.sh``
+prints them) and save a repeated first step for each, about 20 to 40
+minutes apiece on this run::
+
+  ECO_ROUTE_PINS='g_engine\[0\].u_slice_engine.u_line_buffer.ring\[0\]\[157\]$_DFF_P_/SI g_engine\[1\].u_slice_engine.u_line_buffer.ring\[2\]\[317\]$_DFF_P_/SI' \
+    make gds ROUTE_BUDGET=120

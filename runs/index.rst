@@ -409,7 +409,7 @@ SS and FF after the tree.
    * - clock tree repair in the eco stage
      - commit 7b2de9f, flow of commit 9bba016 through the route repair
        stage, eco stage with ``flow/clock_eco.tcl`` of this record
-     - eco route (in progress at the record's commit)
+     - first eco route; the eco route stage stopped unfinished
      - +25.91 (eco stage, extracted and estimated)
      - 0 (eco stage)
      - +5.00 ps (eco stage, extracted and estimated)

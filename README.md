@@ -58,9 +58,10 @@ final layout, and the block has known misses (Open items).
   wires) and buffers slew with a 25% margin instead of 10%, for the three
   misses below that the earlier layout did not have (*Clock tree repair in
   the eco stage* in `runs/`). Its layout is not finished: the eco stage and
-  the first eco route stage have run on the route of the present layout,
-  and the eco route stage had not ended at this commit. Until it is
-  finished, every figure in this README is that of the final layout of
+  the first eco route stage (5,865 router violations left at its budget)
+  have run on the route of the present layout, and the eco route stage was
+  stopped unfinished when the session's time ran short. Until that layout
+  is finished, every figure in this README is that of the final layout of
   commit 13186d5, whose eco stage did not have these repairs.
 - `signoff run --release` has not been run, and release 1.0 has not been
   made (see Release 1.0).
@@ -143,7 +144,9 @@ judges it:
 - **Eco route**: each DRT-1231 stop of an eco route has come at a scan pin
   of a flop (SE on the earlier layouts, SI of
   `g_engine[0].u_slice_engine.u_line_buffer.ring[0][157]` on the present
-  one), and its cause was not found. The retry of `scripts/eco_route.sh`
+  one, and with the clock repair also SI of
+  `g_engine[1].u_slice_engine.u_line_buffer.ring[2][317]` in the eco route
+  stage), and its cause was not found. The retry of `scripts/eco_route.sh`
   routes the named pin's net afresh and runs the stage again, at the cost
   of one repeated first step for each stop (about 20 minutes on the present
   layout). Routing the whole scan enable afresh ahead of time avoided the
