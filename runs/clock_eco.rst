@@ -146,3 +146,23 @@ minutes apiece on this run::
 
   ECO_ROUTE_PINS='g_engine\[0\].u_slice_engine.u_line_buffer.ring\[0\]\[157\]$_DFF_P_/SI g_engine\[1\].u_slice_engine.u_line_buffer.ring\[2\]\[317\]$_DFF_P_/SI' \
     make gds ROUTE_BUDGET=120
+
+Reading on the unfinished route
+-------------------------------
+
+To see whether the repairs act before the route is finished, the first eco
+route stage's database (5,865 router violations left) was extracted in
+OpenROAD with the platform's rules, outside the flow, and read with the
+project's clock-tree check and OpenROAD's checks. These are not figures of a
+finished layout and not the sign-off command's:
+
+- ``scripts/layout_check.py clock_tree`` on ``eco_route_initial.odb``: core
+  tree 409.1 to 465.0 ps at SS (skew 55.9 ps) and 261.7 to 329.1 ps at FF
+  (skew 67.4 ps), against 84.7 and 80.7 ps of skew on the final layout of
+  commit 13186d5; the check still fails at SS on insertion, 465.0 ps
+  against 350 ps, and 465.0 ps is also over the 463.2 ps listed for the
+  layout before the mends. Lane 3's tree reads 40.2 ps of skew at SS.
+- Clock pins at TT (OpenROAD with the TT Liberty): none over 55 ps, where
+  the final layout of commit 13186d5 had 37 over 60 ps.
+- Slew, capacitance and fanout at FF (``report_check_types -violators``):
+  no violator.
