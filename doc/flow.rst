@@ -788,21 +788,24 @@ the wire removal on ``eco.odb`` (``net42051`` left with no wire, an unknown
 pin stops the session). On the rebuild, the stage started with that pin
 named went from 1,819 violations to 900, 6 and 0 in 60 minutes.
 
-The eco route moves some of the nets that the eco stage repaired for hold on
-estimated wires, so its extraction can show hold misses again: on the
-rebuild, one write-data pin of an SRAM at -0.07 ps at FF. ``make hold_swap``
-(``flow/hold_swap.tcl``) repairs these on the routed database without a new
-route. It times the eco route's database on its SPEF at both corners, as the
-extraction session does, and for each endpoint under a hold margin of 2 ps
-swaps the cells of its worst hold path between the launching register and
-the endpoint, from the endpoint back, to their RVT view, the slowest
-flavour of the kit. In this kit the RVT, LVT and SLVT views of each of the
-212 cells have the same outline and the same pin shapes, so every wire
-stays as it was and the SPEF still holds; the stage checks the outline and
-takes no cell without an RVT view. A swap stays only if the endpoint's hold
-slack rises and the worst setup slack stays at or above the lower of its
-value before the stage and 10 ps. The clock path is left alone. The stage
-fails if any endpoint stays under 0 ps.
+The eco route moves some of the nets that the eco stage repaired on
+estimated wires, so its extraction can show hold and setup misses again.
+``make hold_swap`` (``flow/hold_swap.tcl``) repairs what it can of these on
+the routed database without a new route. It times the eco route's database
+on its SPEF at both corners, as the extraction session does, and for each
+endpoint under a hold margin of 2 ps swaps the cells of its worst hold path
+between the launching register and the endpoint, from the endpoint back,
+to their RVT view, the slowest flavour of the kit. Each endpoint under 0 ps
+of setup then gets the same treatment towards SLVT, the fastest flavour. In
+this kit the RVT, LVT and SLVT views of each of the 212 cells have the same
+outline and the same pin shapes, so every wire stays as it was and the SPEF
+still holds. The stage checks the outline and takes no cell without a view
+of the other flavour. A hold swap stays only if the endpoint's hold slack
+rises and the worst setup slack stays at or above the lower of its value
+before the stage and 10 ps. A setup swap stays only if the endpoint's setup
+slack rises and the worst hold slack stays at or above the lower of its
+value after the hold swaps and 2 ps. The clock path is left alone.
+Endpoints still under the hold margin are left to the next stage's buffers.
 
 Up to the flow of commit 921c50a no repair timed the scan inputs for hold,
 because the func constraints hold ``scan_in`` at 0 and the eco stage released
@@ -816,14 +819,15 @@ the new machine the same flop reads -43.38 ps under them, and two more
 scan inputs 0.79 and 1.39 ps, under the eco stage's margin (*Rebuild on a
 new machine*). The eco route and the hold swap move and change cells on
 those paths afterwards, so ``make scan_hold`` (``flow/scan_hold.tcl``)
-checks them again. Where every hold slack, the scan inputs' among them, is
+checks them again, together with every endpoint that the hold swaps left
+under their margin. Where every hold slack, the scan inputs' among them, is
 at or above its margin of 2 ps, it writes the database and the eco route's
 SPEF on unchanged, without a route. Otherwise it reads the hold
 swap stage's database with the eco route's SPEF, gives each scan input its
 shift hold budget in the func constraints (hold does not depend on the
-period), and repairs hold to 2 ps with the RVT hold buffers. The margin lies
-under the least func hold slack that the swap stage leaves (3.49 ps on the
-rebuild), so only the scan inputs take buffers. Every cell placed before is
+period), and repairs hold to 2 ps with the RVT hold buffers. The margin is
+that of the hold swap stage, so only the endpoints that its swaps left under
+it take buffers. Every cell placed before is
 locked while the buffers are legalized. The new nets are then routed, one
 step that routes the nets without wires and finds the markers, then the
 schedule's repair steps within the route budget, and the stage runs under

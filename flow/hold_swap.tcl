@@ -1,21 +1,20 @@
-# Hold repair on the routed database by threshold swaps
+# Hold and setup repair on the routed database by threshold swaps
 #
-# The eco stage repairs hold to a 5 ps margin on estimated wires, and its
-# route then moves some of those nets. On the rebuild of commit b1883bb, the
-# extracted eco route left one endpoint at -0.07 ps at FF (the write-data pin
-# wd_in[24] of an SRAM in engine 0's pixel ring, behind a hold buffer and an
-# LVT inverter). A buffer here would need a new route; a threshold swap does
-# not, because the RVT, LVT and SLVT views of a cell share their outline and
-# pin shapes, so the wires stay as they are and the eco route's SPEF still
-# holds for every net.
+# The eco stage repairs hold to a 5 ps margin and setup on estimated wires,
+# and its route then moves some of those nets. A buffer here would need a new
+# route; a threshold swap does not, because the RVT, LVT and SLVT views of a
+# cell share their outline and pin shapes, so the wires stay as they are and
+# the eco route's SPEF still holds for every net.
 #
 # For each endpoint whose hold slack at either corner is under the margin,
 # the cells of its worst hold path between the launching register and the
 # endpoint are swapped to their RVT view, the slowest flavour in the kit, one
-# at a time from the endpoint back. A swap stays only if the endpoint's hold
-# slack rises and the design's worst setup slack stays at or above the
-# lower of its value before the stage and the setup margin; otherwise it is
-# undone. The stage fails if an endpoint stays under 0 ps.
+# at a time from the endpoint back. Endpoints whose setup slack is under 0
+# then get the same treatment towards SLVT, the fastest flavour. A swap
+# stays only if the endpoint's slack rises and the design's worst slack of
+# the other kind stays at or above its floor; otherwise it is undone.
+# Endpoints that stay under the hold margin go on to the scan hold stage,
+# whose hold repair inserts buffers and routes them.
 #
 # Timing is the extraction session's: func constraints with the scan enable
 # released, so that scan paths are timed too, SPEF of the eco route at both
@@ -47,21 +46,21 @@ set setup_floor [expr {min($setup_before, $setup_margin)}]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The RVT master of a cell of another flavour, or "" where there is none or
-# its outline differs.
-proc rvt_master {master} {
+# The master of another threshold flavour (R or SL) with the same outline,
+# or "" where there is none
+proc flavour_master {master flavour} {
   set name [$master getName]
-  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $name -> base vt]} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL|R)$} $name -> base vt] || $vt eq $flavour} {
     return ""
   }
-  set rvt [$::db findMaster ${base}_ASAP7_75t_R]
-  if {$rvt eq "NULL"} {
+  set other [$::db findMaster ${base}_ASAP7_75t_$flavour]
+  if {$other eq "NULL"} {
     return ""
   }
-  if {[$rvt getWidth] != [$master getWidth] || [$rvt getHeight] != [$master getHeight]} {
+  if {[$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
     return ""
   }
-  return $rvt
+  return $other
 }
 
 # Slack of a path end in ps (the path end gives seconds)
@@ -78,40 +77,27 @@ proc db_inst {name} {
   return $inst
 }
 
-proc endpoint_hold_slack {pin} {
-  set ends [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+proc endpoint_slack {pin delay} {
+  set ends [find_timing_paths -path_delay $delay -to $pin -group_path_count 1]
   if {[llength $ends] == 0} {
-    error "hold_swap: no hold path to [get_full_name $pin]"
+    error "hold_swap: no $delay path to [get_full_name $pin]"
   }
   return [ps [[lindex $ends 0] slack]]
 }
 
-set swapped 0
-set tried {}
-for {set round 1} {$round <= 10} {incr round} {
-  set ends [find_timing_paths -path_delay min -slack_max $hold_margin \
-              -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
-  puts "hold_swap: round $round, [llength $ends] endpoints under $hold_margin ps"
-  if {[llength $ends] == 0} {
-    break
-  }
-  if {$round == 1} {
-    set first [ps [[lindex $ends 0] slack]]
-    if {abs($first - $hold_before) > 0.01} {
-      error "hold_swap: worst path end at $first ps against a hold WNS of $hold_before ps"
-    }
-  }
-  set changed 0
+# Endpoint, slack and data path cells of each path end
+# The cells run from the endpoint back to the launching register or input
+# port; the path's pins include its clock path, which this stage leaves
+# alone. Every later timing query frees the path ends, so they are copied
+# out before any swap.
+proc path_end_data {ends} {
+  set data {}
   foreach end $ends {
-    set end_pin [get_full_name [$end pin]]
-    set slack [ps [$end slack]]
-    set end_inst [[$end pin] instance]
-    # cells of the data path, from the endpoint back to the launching
-    # register or input port; the path's pins include its clock path, which
-    # this stage leaves alone
+    set pin [$end pin]
+    set end_inst [$pin instance]
     set insts {}
-    foreach pin [[$end path] pins] {
-      set inst [$pin instance]
+    foreach path_pin [[$end path] pins] {
+      set inst [$path_pin instance]
       if {$inst eq $end_inst} {
         continue
       }
@@ -119,57 +105,97 @@ for {set round 1} {$round <= 10} {incr round} {
       if {$name eq ""} {
         break
       }
-      set db_inst [db_inst $name]
-      if {[[$db_inst getMaster] isSequential]} {
+      if {[[[db_inst $name] getMaster] isSequential]} {
         break
       }
       if {$name ni $insts} {
         lappend insts $name
       }
     }
-    puts [format "hold_swap: %s at %.2f ps, data path cells: %s" $end_pin $slack [join $insts ", "]]
-    foreach name $insts {
-      if {$slack >= $hold_margin} {
-        break
-      }
-      if {$name in $tried} {
-        continue
-      }
-      lappend tried $name
-      set inst [db_inst $name]
-      set old [$inst getMaster]
-      set new [rvt_master $old]
-      if {$new eq ""} {
-        continue
-      }
-      $inst swapMaster $new
-      set new_slack [endpoint_hold_slack [$end pin]]
-      set setup [sta::worst_slack -max]
-      if {$new_slack > $slack && $setup >= $setup_floor} {
-        puts [format "hold_swap: %s %s -> %s, %s hold %.2f -> %.2f ps, setup WNS %.2f ps" \
-                $name [$old getName] [$new getName] $end_pin $slack $new_slack $setup]
-        set slack $new_slack
-        incr swapped
-        incr changed
-      } else {
-        $inst swapMaster $old
-        puts [format "hold_swap: %s kept as %s (hold %.2f -> %.2f ps, setup WNS %.2f ps)" \
-                $name [$old getName] $slack $new_slack $setup]
-      }
-    }
+    lappend data [list $pin [ps [$end slack]] $insts]
   }
-  if {$changed == 0} {
-    break
-  }
+  return $data
 }
 
-lassign [hold_figures "after $swapped swaps"] setup_after hold_after
+# Swap the data path cells of each endpoint under the margin
+# delay is min for hold (cells to RVT) or max for setup (cells to SLVT). A
+# swap stays only if the endpoint's slack rises and the design's worst slack
+# of the other kind stays at or above its floor.
+proc swap_paths {delay flavour margin floor} {
+  global tried
+  set other [expr {$delay eq "min" ? "max" : "min"}]
+  set swapped 0
+  for {set round 1} {$round <= 10} {incr round} {
+    set ends [find_timing_paths -path_delay $delay -slack_max $margin \
+                -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+    puts "hold_swap: $delay round $round, [llength $ends] endpoints under $margin ps"
+    if {[llength $ends] == 0} {
+      break
+    }
+    set changed 0
+    foreach endpoint [path_end_data $ends] {
+      lassign $endpoint pin slack insts
+      set end_pin [get_full_name $pin]
+      set slack [endpoint_slack $pin $delay]
+      puts [format "hold_swap: %s %s at %.2f ps, data path cells: %s" $delay $end_pin $slack [join $insts ", "]]
+      foreach name $insts {
+        if {$slack >= $margin} {
+          break
+        }
+        if {$name in $tried} {
+          continue
+        }
+        lappend tried $name
+        set inst [db_inst $name]
+        set old [$inst getMaster]
+        set new [flavour_master $old $flavour]
+        if {$new eq ""} {
+          continue
+        }
+        $inst swapMaster $new
+        set new_slack [endpoint_slack $pin $delay]
+        set other_worst [sta::worst_slack -$other]
+        if {$new_slack > $slack && $other_worst >= $floor} {
+          puts [format "hold_swap: %s %s -> %s, %s %.2f -> %.2f ps, worst %s slack %.2f ps" \
+                  $name [$old getName] [$new getName] $end_pin $slack $new_slack $other $other_worst]
+          set slack $new_slack
+          incr swapped
+          incr changed
+        } else {
+          $inst swapMaster $old
+          puts [format "hold_swap: %s kept as %s (%.2f -> %.2f ps, worst %s slack %.2f ps)" \
+                  $name [$old getName] $slack $new_slack $other $other_worst]
+        }
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $swapped
+}
+
+# Repair hold, then setup
+# Hold swaps keep setup at or above the lower of its value before the stage
+# and the setup margin. Setup swaps then keep hold at or above the lower of
+# its value after the hold swaps and the hold margin.
+set tried {}
+set hold_swaps [swap_paths min R $hold_margin $setup_floor]
+lassign [hold_figures "after $hold_swaps hold swaps"] setup_middle hold_middle
+set hold_floor [expr {min($hold_middle, $hold_margin)}]
+set setup_swaps [swap_paths max SL 0.0 $hold_floor]
+lassign [hold_figures "after $setup_swaps setup swaps"] setup_after hold_after
 report_tns -min
 report_tns
 report_checks -path_delay min -group_path_count 3 -digits 2
+report_checks -path_delay max -group_path_count 3 -digits 2
 
-if {$hold_after < 0} {
-  error "hold_swap: hold WNS [format %.2f $hold_after] ps is still under 0"
+if {$hold_after < $hold_margin} {
+  puts [format "hold_swap: hold WNS %.2f ps is under the %.1f ps margin, left to the scan hold stage" \
+          $hold_after $hold_margin]
+}
+if {$setup_after < 0} {
+  puts [format "hold_swap: setup WNS %.2f ps is under 0 after the swaps" $setup_after]
 }
 write_db $result_dir/hold_swap.odb
 puts "hold_swap: wrote $result_dir/hold_swap.odb"

@@ -1,4 +1,4 @@
-# Scan input hold repair on the routed database
+# Hold repair with buffers on the routed database
 
 source flow/common.tcl
 set_thread_count $thread_count
@@ -49,11 +49,9 @@ set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 
 # Pass the database on where nothing is under the margin
-# The eco stage repairs hold at the scan inputs under the same budgets, so
-# this stage normally finds nothing to repair. Where every hold slack, the
-# scan inputs' among them, is at or above the margin, the database and the
-# eco route's SPEF go on unchanged, without the hour that the route of new
-# nets takes.
+# Where every hold slack, the scan inputs' among them, is at or above the
+# margin after the hold swap stage, the database and the eco route's SPEF go
+# on unchanged, without the hour that the route of new nets takes.
 set hold_margin 2
 set hold_worst [sta::worst_slack -min]
 if {$hold_worst >= $hold_margin} {
@@ -90,9 +88,9 @@ proc legalize_new {} {
 }
 
 # Repair hold to 2 ps
-# The margin is that of the hold swap stage, under the least func slack that
-# it left (3.49 ps), so only the scan inputs take buffers. RVT hold buffers
-# are freed for this repair, as in the eco stage.
+# The margin is that of the hold swap stage, so only the endpoints that its
+# swaps left under it take buffers, the scan inputs among them. RVT hold
+# buffers are freed for this repair, as in the eco stage.
 global_route -start_incremental
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R \
   */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
