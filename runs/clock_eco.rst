@@ -128,25 +128,6 @@ this layout (203 after step 4): the eco stage changed more nets (562 slew
 buffers with the 25% margin against 316, and the clock repair's 49 nets),
 and its first step took 48.5 minutes against 33.6.
 
-State at the record's commit
-----------------------------
-
-The layout with the clock repair is not finished: ``eco.odb`` and
-``eco_route_initial.odb`` of this run exist in the build folder, the eco
-route stage has not ended, and nothing after it has run. The clock trees'
-skew and insertion, the clock-pin slew and the scan enable slew of the new
-layout are therefore not measured; every README figure is still that of the
-final layout of commit 13186d5.
-
-Both DRT-1231 stops of this run came at SI pins of line buffer ring
-registers. The next start of the route stages can name both pins ahead
-(the environment variable ``ECO_ROUTE_PINS``, as ``scripts/eco_route.sh``
-prints them) and save a repeated first step for each, about 20 to 40
-minutes apiece on this run::
-
-  ECO_ROUTE_PINS='g_engine\[0\].u_slice_engine.u_line_buffer.ring\[0\]\[157\]$_DFF_P_/SI g_engine\[1\].u_slice_engine.u_line_buffer.ring\[2\]\[317\]$_DFF_P_/SI' \
-    make gds ROUTE_BUDGET=120
-
 Reading on the unfinished route
 -------------------------------
 
@@ -166,3 +147,76 @@ finished layout and not the sign-off command's:
   the final layout of commit 13186d5 had 37 over 60 ps.
 - Slew, capacitance and fanout at FF (``report_check_types -violators``):
   no violator.
+
+The eco route stage started again
+---------------------------------
+
+The eco route stage was started again from ``eco_route_initial.odb`` with
+``ROUTE_BUDGET=120`` and both line buffer pins named ahead::
+
+  ECO_ROUTE_PINS='g_engine\[0\].u_slice_engine.u_line_buffer.ring\[0\]\[157\]$_DFF_P_/SI g_engine\[1\].u_slice_engine.u_line_buffer.ring\[2\]\[317\]$_DFF_P_/SI' \
+    make gds ROUTE_BUDGET=120
+
+The hold swap stage of commit 5799036 and every later stage ran in the same
+make. Figures are OpenROAD's, from the stages' logs; those logs were lost
+with the build folder (below) and are quoted here as they were read.
+
+.. list-table:: Stages after the first eco route
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - eco route (``eco_route``) and its extraction
+     - 88.0 and 5.1 min
+     - attempt 1 stopped with DRT-1231 at
+       ``u_reg_port.u_core.active_set_n[738]$_DFF_P_/D`` (net
+       ``u_reg_port.pps_set_n[738]``) after about 19 minutes, at 90% of its
+       first step (3,550 violations counted by then); attempt 2, with the
+       three nets routed afresh, ended with 0 violations. Extracted: setup
+       WNS -0.93 ps, hold WNS -12.55 ps (TNS -55.51 ps); 130 drivers
+       without annotated parasitics were reported
+   * - hold swap (``hold_swap``)
+     - 3.7 min
+     - the first start stopped on an OpenSTA assertion (in
+       ``TableBlock<Edge>``): the script kept path ends that a later
+       ``find_timing_paths`` freed, which the older runs, with a single
+       swap, never reached. With commit 5799036 (path ends copied before
+       any swap, setup swaps added): 17 hold swaps (NOR2x1 from LVT to RVT
+       and OA21x2 from SLVT to RVT on eight ``u_reg_port.u_cfg.status``
+       paths, and one on a chunk store SRAM's ``wd_in[1]``), hold -12.55 to
+       -7.15 ps; 1 setup swap (an XNOR2x2 from LVT to SLVT on engine 1's
+       color history), setup -0.93 to +3.77 ps
+   * - scan input hold (``scan_hold``, ``ROUTE_BUDGET=60``)
+     - 47.6 min
+     - 6 endpoints under their shift budgets, 6 hold buffers, 237,404
+       cells; route ended with 0 violations. Extracted: setup +3.77 ps,
+       hold +2.16 ps, hold TNS 0
+   * - final stage and GDS
+     - 2.8 and 0.5 min
+     - antenna check with 0 violations, final database, netlist, SPEF and
+       GDS written
+
+Sign-off runs on the finished layout, and its loss
+--------------------------------------------------
+
+On the finished layout two sign-off runs were started side by side: a
+partial run of the 23 checks that read the layout or its netlists, routing
+aside (``-j 10``), and the routing check alone (``-j 1``), with
+``make own-checks``, ``make gray-report`` and ``make views`` beside them.
+Before either run ended, the machine was shut down and replaced, and the
+build folder with this layout was lost. Of their output only what had
+been printed by then was read: the size and structure checks passed, the
+antenna check had nothing to judge, and the own scan shift check passed
+with 44,619 flops on 16 chains. No verdict was reached, and no figure of
+the clock trees, the clock-pin slew or the electrical check of this
+layout was measured.
+
+Rebuild
+-------
+
+The layout is built again from synthesis with the committed flow, on the
+new machine, and with the three pins of the DRT-1231 stops named ahead::
+
+  ECO_ROUTE_PINS='g_engine\[0\].u_slice_engine.u_line_buffer.ring\[0\]\[157\]$_DFF_P_/SI g_engine\[1\].u_slice_engine.u_line_buffer.ring\[2\]\[317\]$_DFF_P_/SI u_reg_port.u_core.active_set_n\[738\]$_DFF_P_/D' \
+    make signoff SIGNOFF_ARGS="-j 10 --record"

@@ -408,12 +408,18 @@ SS and FF after the tree.
      - *RTL mends and the new layout*
    * - clock tree repair in the eco stage
      - commit 7b2de9f, flow of commit 9bba016 through the route repair
-       stage, eco stage with ``flow/clock_eco.tcl`` of this record
-     - first eco route; the eco route stage stopped unfinished
-     - +25.91 (eco stage, extracted and estimated)
-     - 0 (eco stage)
-     - +5.00 ps (eco stage, extracted and estimated)
+       stage, eco stage with ``flow/clock_eco.tcl`` of this record, hold
+       swap stage of commit 5799036
+     - GDS; lost with its machine before its sign-off runs ended
+     - +25.91 (eco stage, extracted and estimated); -0.93 (eco route,
+       extracted); +3.77 (hold swap and scan input hold, extracted)
+     - 0 (eco stage); 0 (scan input hold, extracted)
+     - +5.00 ps (eco stage, extracted and estimated); -12.55 ps (eco
+       route, extracted); -7.15 ps (hold swap); +2.16 ps (scan input hold,
+       extracted)
      - 
-     - 5,865 router violations after the first eco route stage
-     - 237,398 cells after the eco stage
+     - 5,865 router violations after the first eco route stage, 0 after the
+       eco route stage and after the scan input hold stage's route
+     - 237,398 cells after the eco stage, 237,404 after the scan input hold
+       stage
      - *Clock tree repair in the eco stage*

@@ -57,12 +57,15 @@ final layout, and the block has known misses (Open items).
   their sinks, the core tree's balancing chains trimmed on the extracted
   wires) and buffers slew with a 25% margin instead of 10%, for the three
   misses below that the earlier layout did not have (*Clock tree repair in
-  the eco stage* in `runs/`). Its layout is not finished: the eco stage and
-  the first eco route stage (5,865 router violations left at its budget)
-  have run on the route of the present layout, and the eco route stage was
-  stopped unfinished when the session's time ran short. Until that layout
-  is finished, every figure in this README is that of the final layout of
-  commit 13186d5, whose eco stage did not have these repairs.
+  the eco stage* in `runs/`). A layout with them was finished through the
+  GDS on the route of the present layout (eco route with no router
+  violation; setup +3.77 ps and hold +2.16 ps in OpenROAD on its extracted
+  wires, with the hold swap stage of commit 5799036), but the machine was
+  replaced before its sign-off runs ended, and its build folder was lost
+  with it. The layout is being built again from synthesis with the
+  committed flow. Until that layout is signed off, every figure in this
+  README is that of the final layout of commit 13186d5, whose eco stage did
+  not have these repairs.
 - `signoff run --release` has not been run, and release 1.0 has not been
   made (see Release 1.0).
 
@@ -128,7 +131,7 @@ judges it:
   10% margin. A trial in OpenROAD on the final database, not a committed
   stage, swapped their two BUFx24 drivers to SLVT: 338.8 ps, 32 pins still
   over, so the wire, not the driver, sets the slew. The eco stage's margin
-  is now 25%; the layout with it is not finished.
+  is now 25%; the layout with it is being built again (Status).
 - **Core clock tree**: insertion 480.6 ps at SS against 350 ps, after three
   attempts (a built H-tree trunk, buffers every 100 um of tree wire, faster
   and cloned clock gates), and skew 84.7 ps at SS and 80.7 ps at FF against
@@ -139,28 +142,33 @@ judges it:
   routed wires no longer needed. The eco stage now trims those chains on
   the extracted wires (7 chain buffers removed and 3 added on the route of
   the present layout, whose registers read 396.1 to 478.7 ps at SS there);
-  the layout with it is not finished, so its skew and insertion are not
-  measured.
-- **Eco route**: each DRT-1231 stop of an eco route has come at a scan pin
-  of a flop (SE on the earlier layouts, SI of
+  on the unfinished first eco route (extracted outside the flow) the core
+  tree read 409.1 to 465.0 ps
+  at SS (skew 55.9 ps) and 67.4 ps of skew at FF, and 465.0 ps is still
+  over the 463.2 ps listed before the RTL mends. The finished layout with
+  the repair was lost before its trees were measured.
+- **Eco route**: the eco route stages have stopped with DRT-1231 at scan
+  pins of flops (SE on the earlier layouts, SI of
   `g_engine[0].u_slice_engine.u_line_buffer.ring[0][157]` on the present
   one, and with the clock repair also SI of
-  `g_engine[1].u_slice_engine.u_line_buffer.ring[2][317]` in the eco route
-  stage), and its cause was not found. The retry of `scripts/eco_route.sh`
-  routes the named pin's net afresh and runs the stage again, at the cost
-  of one repeated first step for each stop (about 20 minutes on the present
-  layout). Routing the whole scan enable afresh ahead of time avoided the
-  stops but left 912 SE pins over the 320 ps slew limit, which the slew
-  check counts although both modes hold the scan enable constant, so the
-  first eco route stage no longer does it (commit c0eed21).
+  `g_engine[1].u_slice_engine.u_line_buffer.ring[2][317]`) and once at a D
+  pin (`u_reg_port.u_core.active_set_n[738]`, with the clock repair), and
+  the cause was not found. The retry of `scripts/eco_route.sh` routes the
+  named pin's net afresh and runs the stage again, at the cost of one
+  repeated first step for each stop (about 20 minutes on the present
+  layout); `ECO_ROUTE_PINS` can name the known pins ahead. Routing the
+  whole scan enable afresh ahead of time avoided the stops but left 912 SE
+  pins over the 320 ps slew limit, which the slew check counts although
+  both modes hold the scan enable constant, so the first eco route stage
+  no longer does it (commit c0eed21).
 - **Clock-pin slew**: 129.61 ps against 60 ps at TT at 38 of 44,619 clock
   pins. The worst, lane 3's `pair[10]` and `pair[11]` at the east edge,
   share a leaf net with eleven flops about 150 um to the west, next to the
   leaf buffer; 35 of the others are engine 0's chunk store registers on
   three leaves whose drivers stand 38 to 43 um from their sinks. The eco
   stage now parts such leaves and moves such drivers, for every leaf (2
-  parts and 26 moves on the present route); the layout with it is not
-  finished.
+  parts and 26 moves on the present route); the layout with it is being
+  built again (Status).
 - **Routing rules** are not yet judged on the final layout of the present
   RTL: the routing check was left out of the partial run for its three
   hours.
