@@ -220,3 +220,20 @@ new machine, and with the three pins of the DRT-1231 stops named ahead::
 
   ECO_ROUTE_PINS='g_engine\[0\].u_slice_engine.u_line_buffer.ring\[0\]\[157\]$_DFF_P_/SI g_engine\[1\].u_slice_engine.u_line_buffer.ring\[2\]\[317\]$_DFF_P_/SI u_reg_port.u_core.active_set_n\[738\]$_DFF_P_/D' \
     make signoff SIGNOFF_ARGS="-j 10 --record"
+
+Stages of the rebuild so far, at commit 56e281d (OpenROAD's figures, from
+the stages' logs):
+
+- Synthesis 6.3 min; floorplan, scan replacement and power grid 3.7 min;
+  placement with scan stitching 17.7 min (setup +2.70 ps after detailed
+  placement); clock trees and tree repairs 24.6 min (setup +14.40 ps, hold
+  +8.47 ps on estimates); global route 10.2 min, no overflow (26.33% of
+  resources), setup -123.26 ps and hold -76.65 ps before its setup repair,
+  -41.44 ps and -34.63 ps after it. These differ from the run of the same
+  flow on the third machine (-13.33 ps of setup on the global routes),
+  although every input of these stages is the same.
+- First detailed-route stage 96.2 min, 4,733 violations left; route repair
+  stage 65.2 min, 0 violations; extraction: setup +8.33 ps, hold -39.10 ps
+  (TNS -0.819 ns).
+
+The eco stage and every later stage have not run on the rebuild.

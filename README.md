@@ -63,7 +63,10 @@ final layout, and the block has known misses (Open items).
   wires, with the hold swap stage of commit 5799036), but the machine was
   replaced before its sign-off runs ended, and its build folder was lost
   with it. The layout is being built again from synthesis with the
-  committed flow. Until that layout is signed off, every figure in this
+  committed flow, on a fourth machine: through the route repair stage at
+  commit 56e281d (0 router violations; setup +8.33 ps, hold -39.10 ps on
+  the extracted wires, before the eco stage), with the eco stage and every
+  later stage still to run. Until that layout is signed off, every figure in this
   README is that of the final layout of commit 13186d5, whose eco stage did
   not have these repairs.
 - `signoff run --release` has not been run, and release 1.0 has not been
@@ -198,22 +201,22 @@ with the routing and timing fixes* in `runs/`), on the machine of the same
 kind that replaced it (*Rebuild on a new machine*), and on the third, which
 builds the present RTL (*RTL mends and the new layout*):
 
-| Stage | Time, first machine | Time, second machine | Time, third machine (present RTL) | Peak memory |
-| --- | --- | --- | --- | --- |
-| synthesis | 9.5 min | 8.3 min | 6.7 min | 2.3 GB |
-| floorplan, scan replacement, power grid | 4.9 min | 5.3 min | 3.5 min |  |
-| global placement, scan stitching, detailed placement | 42.8 min | 41.0 min | 23.5 min |  |
-| clock trees, tree repairs | 43.0 min | 36.9 min | 26.0 min |  |
-| global route | 15.1 min | 17.9 min | 8.7 min |  |
-| first detailed-route stage (`route_initial`) | 115 min | 154 min | 102 min | 47.8 GB with 17 GB of swap |
-| route repair stage (`route`) | 85 min | 106 min | 73 min (budget 91 min) | 47.7 GB with 15 GB of swap |
-| extraction and eco stage (`eco`) | 8 and 109 min (route included) | 8 and 19.5 min | 7.0 and 13.9 min |  |
-| first eco route stage (`eco_route_initial`) | part of the eco stage | not run whole | 103.4 min (budget 120 min, one DRT-1231 retry) | about 47 GB with 15 GB of swap |
-| eco route stage (`eco_route`) and its extraction | 59.8 and 5.5 min | not run | 40.1 and 7.4 min | 47.7 GB |
-| hold swap stage | 3.6 min | not run | 4.3 min |  |
-| scan input hold stage | not run | not run | 7.9 min (nothing to repair) |  |
-| final stage and GDS | 3.1 min and under 1 min | not run | 3.2 min and under 1 min |  |
-| whole sign-off run | about 3 h 20 min in the earlier whole runs (*Whole sign-off run on the first routed layout*) | not run | not run whole; 2 h 4 min on 10 cores without the routing check | 21 to 26 GB |
+| Stage | Time, first machine | Time, second machine | Time, third machine (present RTL) | Time, fourth machine (present flow) | Peak memory |
+| --- | --- | --- | --- | --- | --- |
+| synthesis | 9.5 min | 8.3 min | 6.7 min | 6.3 min | 2.3 GB |
+| floorplan, scan replacement, power grid | 4.9 min | 5.3 min | 3.5 min | 3.7 min |  |
+| global placement, scan stitching, detailed placement | 42.8 min | 41.0 min | 23.5 min | 17.7 min |  |
+| clock trees, tree repairs | 43.0 min | 36.9 min | 26.0 min | 24.6 min |  |
+| global route | 15.1 min | 17.9 min | 8.7 min | 10.2 min |  |
+| first detailed-route stage (`route_initial`) | 115 min | 154 min | 102 min | 96.2 min (4,733 violations left) | 47.8 GB with 17 GB of swap |
+| route repair stage (`route`) | 85 min | 106 min | 73 min (budget 91 min) | 65.2 min (0 violations) | 47.7 GB with 15 GB of swap |
+| extraction and eco stage (`eco`) | 8 and 109 min (route included) | 8 and 19.5 min | 7.0 and 13.9 min | 8.4 min of extraction; eco not run |  |
+| first eco route stage (`eco_route_initial`) | part of the eco stage | not run whole | 103.4 min (budget 120 min, one DRT-1231 retry) | not run | about 47 GB with 15 GB of swap |
+| eco route stage (`eco_route`) and its extraction | 59.8 and 5.5 min | not run | 40.1 and 7.4 min | not run | 47.7 GB |
+| hold swap stage | 3.6 min | not run | 4.3 min | not run |  |
+| scan input hold stage | not run | not run | 7.9 min (nothing to repair) | not run |  |
+| final stage and GDS | 3.1 min and under 1 min | not run | 3.2 min and under 1 min | not run |  |
+| whole sign-off run | about 3 h 20 min in the earlier whole runs (*Whole sign-off run on the first routed layout*) | not run | not run whole; 2 h 4 min on 10 cores without the routing check | not run | 21 to 26 GB |
 
 On the first machine that was about 8 h 25 min of stages before the scan
 input hold stage, and about 12 hours with the sign-off run. On the new
