@@ -233,7 +233,7 @@ the stages' logs):
   flow on the third machine (-13.33 ps of setup on the global routes),
   although every input of these stages is the same.
 - First detailed-route stage 96.2 min, 4,733 violations left; route repair
-  stage 65.2 min, 0 violations; extraction: setup +8.33 ps, hold -39.10 ps
+  stage 65.2 min, 0 violations; extraction (5.7 min): setup +8.33 ps, hold -39.10 ps
   (TNS -0.819 ns).
 
 The eco stage and every later stage have not run on the rebuild.

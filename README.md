@@ -210,7 +210,7 @@ builds the present RTL (*RTL mends and the new layout*):
 | global route | 15.1 min | 17.9 min | 8.7 min | 10.2 min |  |
 | first detailed-route stage (`route_initial`) | 115 min | 154 min | 102 min | 96.2 min (4,733 violations left) | 47.8 GB with 17 GB of swap |
 | route repair stage (`route`) | 85 min | 106 min | 73 min (budget 91 min) | 65.2 min (0 violations) | 47.7 GB with 15 GB of swap |
-| extraction and eco stage (`eco`) | 8 and 109 min (route included) | 8 and 19.5 min | 7.0 and 13.9 min | 8.4 min of extraction; eco not run |  |
+| extraction and eco stage (`eco`) | 8 and 109 min (route included) | 8 and 19.5 min | 7.0 and 13.9 min | 5.7 min of extraction; eco not run |  |
 | first eco route stage (`eco_route_initial`) | part of the eco stage | not run whole | 103.4 min (budget 120 min, one DRT-1231 retry) | not run | about 47 GB with 15 GB of swap |
 | eco route stage (`eco_route`) and its extraction | 59.8 and 5.5 min | not run | 40.1 and 7.4 min | not run | 47.7 GB |
 | hold swap stage | 3.6 min | not run | 4.3 min | not run |  |
