@@ -121,7 +121,12 @@ from it, so the data words are qualified by the synchronized pointer.
        through the synchronized read pointer
      - the pair is dropped, and a toggle crosses to the core through a
        three-stage ``sync_bit``, so ``eb_overflow`` pulses once in the core
-       domain
+       domain. The gap that the dropped pair leaves reaches the deskew store
+       unmarked, and alignment is not lost: the link can align across it, or
+       an aligned link reads that lane two symbols off until a control symbol
+       mismatch ends alignment. This is a known weakness. Only a core clock
+       that stops or runs below the lane rate, or a pointer fault, fills the
+       buffer
    * - ``eb_underflow``
      - the synchronized write pointer is more than 16 entries ahead of the read
        pointer, which only a pointer fault can cause (a Gray bit outside its
@@ -225,10 +230,14 @@ Every lane passes through the same two registers (the output register of its
 deskew store. A store holds 48 symbols as 24 pairs and is read one symbol at a
 time through a head register, so a lane can be read from either half of a
 pair. This is needed because lanes may be skewed by an odd number of symbols.
-A pair is written only if the store has room for both symbols, that is, while
-it holds at most 46. Otherwise the pair is dropped, ``deskew_overflow`` pulses,
-and an aligned link loses alignment. As in the elastic buffer, each of the 24
-entries is written through its own ``clock_gate``.
+A store has room for a pair while it holds at most 46 symbols. A pair that
+arrives when the store holds 47 or 48 overflows it: the store drops every
+symbol it holds, its head included, and keeps only the arriving pair, from
+which it starts again exactly as after a flush (below). The lane's stored
+symbols therefore never have a gap, and no alignment can be taken across one.
+``deskew_overflow`` pulses, and an aligned link loses alignment. As in the
+elastic buffer, each of the 24 entries is written through its own
+``clock_gate``.
 
 Alignment is on BS and SR at symbol granularity. While the link is not aligned,
 every lane discards symbols until its head holds BS or SR, and then waits. When
@@ -279,7 +288,7 @@ An aligned link loses alignment in three cases:
 
 * a column in which any lane holds a control symbol and the four lanes do not
   hold the same symbol,
-* a pair dropped because a deskew store is full,
+* a deskew store overflow, which drops that store's symbols,
 * a reset of any lane (``lane_rst[n]`` of ``deskew_unpack``).
 
 ``align_lost`` pulses once, ``link_aligned`` falls, and the lanes search for
@@ -428,7 +437,8 @@ Status outputs
        black pixels
    * - ``deskew_overflow``
      - pulse
-     - a pair was dropped because its deskew store was full
+     - a pair arrived at a full deskew store, which dropped the symbols it
+       held and started again from that pair
    * - ``lane_code_error[3:0]``
      - pulse per lane
      - the lane delivered a pair with a code or disparity error
@@ -717,7 +727,10 @@ compared exactly. Where the loss comes from a reset or
 from drift, its point depends on the clocks. After ``align_lost`` the rest of
 that frame may then turn black, and once it has, every later pixel of the
 frame must be black. In every case at most the four pixels of the last group
-taken before the loss may follow ``align_lost``. The testbench prints the
+taken before the loss may follow ``align_lost``. Where lanes drift apart
+(``drift``, ``drift_gap``), the lead only grows after the overflow, so the
+testbench fails a case in which ``link_aligned`` rises again after it. The
+testbench prints the
 black pixels after a loss, the cycles they took and the other pixels that
 followed ``align_lost`` (``fill_pixels``, ``fill_cycles``, ``late_pixels``).
 
@@ -775,9 +788,20 @@ followed ``align_lost`` (``fill_pixels``, ``fill_cycles``, ``late_pixels``).
      - no loss of alignment and no buffer event at the full link rate
    * - ``drift``
      - as ``acceptance`` at plus and minus 3,000 ppm
-     - one ``align_lost`` and one ``deskew_overflow`` at a lead of 46
-       symbols, the rest of the frame black (31,416 pixels in 31,497
-       cycles)
+     - one ``align_lost`` and two ``deskew_overflow`` pulses at a lead of
+       46 symbols, the rest of the frame black (31,416 pixels in 31,497
+       cycles), and no alignment after the loss. Lanes 0 and 1 lead by the
+       same 46 symbols: the store of lane 0 overflows first, its restart
+       leaves no head for one column, and the store of lane 1 overflows
+       three core cycles later
+   * - ``drift_gap``
+     - as ``drift`` with lane 0 at +3,000 ppm, lanes 1 and 2 at 0 ppm,
+       lane 3 at -3,000 ppm and 5 symbols late
+     - one ``align_lost`` and one ``deskew_overflow``, the rest of the frame
+       black (30,764 pixels in 30,844 cycles), and no alignment after the
+       loss. Lane 0 overflows with a BS among its stored symbols that lane 3
+       is about to deliver, so a store that kept those symbols would align
+       the lanes 46 symbols apart
    * - ``lane_reset``
      - 64 x 24, 3 frames, SR every 4 blanking starts, lane 2 reset for 8
        lane cycles in frame 1

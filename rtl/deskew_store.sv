@@ -26,7 +26,8 @@ module deskew_store (
   logic [4:0]  write_pointer;
   logic [5:0]  read_pointer;
   logic [5:0]  level;
-  logic        accept;
+  logic        drop;
+  logic        restart;
   logic        take;
   logic [17:0] read_pair;
   logic [8:0]  read_symbol;
@@ -36,9 +37,12 @@ module deskew_store (
   // Count from free-running totals, so that a late pop only steps a counter
   assign level = 6'({pairs_in, 1'b0} - symbols_out);
 
-  // Accept a pair only with room for both symbols
-  assign accept = write && (level <= 6'(SYMBOLS - 2));
-  assign take   = (!head_valid || pop) && (level != 6'd0) && !flush;
+  // A pair that finds no room for both symbols drops everything stored, so
+  // that the lane's stored symbols never have a gap; the store then restarts
+  // at that pair, as on a flush
+  assign drop    = write && (level > 6'(SYMBOLS - 2));
+  assign restart = flush || drop;
+  assign take    = (!head_valid || pop) && (level != 6'd0) && !restart;
 
   // Write each entry through its own clock gate
   for (genvar entry = 0; entry < PAIRS; entry++) begin : g_entry
@@ -47,7 +51,7 @@ module deskew_store (
 
     clock_gate u_gate (
       .clk     (clk),
-      .enable  ((accept && (write_pointer == 5'(entry))) || rst),
+      .enable  ((write && (write_pointer == 5'(entry))) || rst),
       .scan_en (scan_en),
       .gclk    (entry_clk)
     );
@@ -68,15 +72,15 @@ module deskew_store (
       head_valid    <= 1'b0;
       overflow      <= 1'b0;
     end else begin
-      overflow <= write && !accept;
+      overflow <= drop;
 
-      if (accept) begin
+      if (write) begin
         write_pointer <= (write_pointer == 5'(PAIRS - 1)) ? 5'd0 : write_pointer + 5'd1;
         pairs_in      <= pairs_in + 6'd1;
       end
 
       // Drop everything stored and restart at the pair now arriving
-      if (flush) begin
+      if (restart) begin
         read_pointer <= {write_pointer, 1'b0};
         symbols_out  <= {pairs_in, 1'b0};
       end else if (take) begin
@@ -84,7 +88,7 @@ module deskew_store (
         symbols_out  <= symbols_out + 7'd1;
       end
 
-      if (flush) begin
+      if (restart) begin
         head_valid <= 1'b0;
       end else if (take) begin
         head_valid <= 1'b1;

@@ -31,6 +31,7 @@ module link_tb;
   int     resync = 0;
   int     skipped_pixels = 0;
   int     tail = 0;
+  int     no_realign = 0;
   int     expect_filled = -1;
   longint core_reset_cycle = -1;
   int     core_reset_cycles = 8;
@@ -307,6 +308,7 @@ module link_tb;
   int     cut_errors = 0;
   longint aligned_cycle = -1;
   longint align_lost_cycle = -1;
+  int     realigned_after_overflow = 0;
   longint last_pixel_cycle = 0;
   logic   was_aligned = 1'b0;
 
@@ -352,6 +354,10 @@ module link_tb;
       end
       if (link_aligned && !was_aligned) begin
         $display("link aligned at core cycle %0d", core_cycle);
+        // The lanes only drift further apart after the overflow, so they stay 44 or more symbols apart
+        if (deskew_overflow_count != 0) begin
+          realigned_after_overflow++;
+        end
       end
       was_aligned = link_aligned;
       if (align_lost) begin
@@ -419,6 +425,7 @@ module link_tb;
     void'($value$plusargs("frame_cut=%d", expect_cut));
     void'($value$plusargs("resync=%d", resync));
     void'($value$plusargs("tail=%d", tail));
+    void'($value$plusargs("no_realign=%d", no_realign));
     void'($value$plusargs("filled=%d", expect_filled));
     void'($value$plusargs("spread=%d", spread));
     width = 0;
@@ -532,6 +539,11 @@ module link_tb;
     end
     if (deskew_overflow_count != expect_overflow) begin
       $display("miss: %0d deskew_overflow pulses, expected %0d", deskew_overflow_count, expect_overflow);
+      failures++;
+    end
+    if (no_realign != 0 && realigned_after_overflow != 0) begin
+      $display("miss: the link aligned %0d times after the deskew overflow, with the lanes 44 or more symbols apart",
+               realigned_after_overflow);
       failures++;
     end
     if (eb_overflow_count != 0 || eb_underflow_count != 0) begin

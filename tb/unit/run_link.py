@@ -50,7 +50,12 @@ CASES = {
                        options={"skew": (0, 0, 8, 8)}, ppm=(300, 300, -300, -300), bench={"spread": 1}),
     "drift": dict(size=(384, 96), slice_width=64, slices=6, frames=1,
                   options={"skew": (0, 0, 8, 8)}, ppm=(3000, 3000, -3000, -3000),
-                  bench={"align_lost": 1, "overflow": 1, "tail": 1}),
+                  bench={"align_lost": 1, "overflow": 2, "tail": 1, "no_realign": 1}),
+    # Lane 0 overflows while a BS lies in its store just ahead of the newest pair and lane 3 is about to
+    # deliver the same BS, so a store that kept its older symbols would align across the dropped pair
+    "drift_gap": dict(size=(384, 96), slice_width=64, slices=6, frames=1,
+                      options={"skew": (0, 0, 0, 5)}, ppm=(3000, 0, 0, -3000),
+                      bench={"align_lost": 1, "overflow": 1, "tail": 1, "no_realign": 1}),
     "lane_reset": dict(size=(64, 24), slice_width=32, slices=2, frames=3,
                        options={"skew": (0, 5, 2, 7), "sr_interval": 4}, ppm=(100, -100, 200, -200),
                        bench={"align_lost": 1, "tail": 1, "lane_reset_lane": 2, "lane_reset_cycle": 3000,
