@@ -57,10 +57,10 @@ report_tns
 # each move re-times the whole block. The routes of changed nets are updated
 # incrementally. Hold is left to the eco stage, which repairs it on extracted
 # wires. The tree repair's 10 ps of hold margin on placement estimates does not
-# cover the global routes, which read 29.42 ps of hold miss before this setup
-# repair and 46.23 ps after it on the present RTL (commit 13186d5), and a hold
-# repair with incremental routing had not finished its first pass after 75
-# minutes on the 300,000-cell netlist of an earlier RTL.
+# cover the global routes, which read a hold miss both before and after this
+# setup repair (the run records give each run's figures), and a hold repair
+# with incremental routing had not finished its first pass after 75 minutes on
+# the 300,000-cell netlist of an earlier RTL.
 global_route -start_incremental
 repair_timing -setup -repair_tns 0 -max_iterations 50
 detailed_placement
