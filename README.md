@@ -10,7 +10,8 @@ transport layer. It is implemented flat in ASAP7 at an 850 MHz core clock with
 
 ![Final layout](runs/routed.png)
 
-The picture is the final routed layout of the present RTL, drawn from the
+The picture is the final routed layout of the RTL before the deskew store
+mend, drawn from the
 hold swap stage's database (flow of commit 13186d5 from the eco stage on,
 of commit 9bba016 before it; `scripts/route_def.tcl` with
 `ROUTE_DB=build/allanite_dsc/hold_swap.odb`, then `scripts/route_image.py`):
@@ -51,7 +52,8 @@ final layout, and the block has known misses (Open items).
   (129.61 ps against 60 ps at TT at 38 pins). The routing check (about three
   hours) was left out so that the run would end within the session, and
   the project, lock, bench, coverage and mutants checks were not repeated
-  (their last run, commit 7b2de9f, is on the same RTL and bench).
+  on that layout (their last run, on the present RTL and bench, is of
+  commit 3009bcc).
 - The eco stage now also repairs the clock trees on the routed database
   (`flow/clock_eco.tcl`: far-apart leaves parted, leaf buffers moved to
   their sinks, the core tree's balancing chains trimmed on the extracted
@@ -62,19 +64,26 @@ final layout, and the block has known misses (Open items).
   violation; setup +3.77 ps and hold +2.16 ps in OpenROAD on its extracted
   wires, with the hold swap stage of commit 5799036), but the machine was
   replaced before its sign-off runs ended, and its build folder was lost
-  with it. The layout is being built again from synthesis with the
-  committed flow, on a fourth machine: through the route repair stage at
-  commit 56e281d (0 router violations; setup +8.33 ps, hold -39.10 ps on
-  the extracted wires, before the eco stage), with the eco stage and every
-  later stage still to run. Until that layout is signed off, every figure in this
-  README is that of the final layout of commit 13186d5, whose eco stage did
-  not have these repairs.
+  with it. A rebuild of it on a fourth machine reached the end of the route
+  repair stage (commit 56e281d) and was not carried on, because the RTL
+  changed (next item).
+- A sixth RTL defect was mended after those layouts (commit f7027b7, with a
+  link unit bench case that fails without it): a deskew store that
+  overflowed kept the symbols before the dropped pair, and the link could
+  align again across the gap with the lanes 46 symbols apart (*Deskew store
+  mend and the new layout* in `runs/`). The layout of the present RTL is
+  being built from synthesis with the committed flow (commit 3009bcc); the
+  stages reached so far are in that record, and the eco stage, its routes
+  and every later stage are still to run. Until that layout is signed off,
+  every layout figure in this README is that of the final layout of commit
+  13186d5, whose RTL lacks this mend and whose eco stage did not have the
+  clock tree repairs.
 - `signoff run --release` has not been run, and release 1.0 has not been
   made (see Release 1.0).
 
 The RTL was frozen at commit e419fc7 (its RTL is that of commit 810a092) and
 was changed after the freeze for design-review finding S1 (commit 894c592,
-copies of two high-fanout valid flags) and for the five defects above. The
+copies of two high-fanout valid flags) and for the six defects above. The
 planned size was corrected from the requirements' estimate of about 50,000
 cells to about 205,000 at synthesis, because each slice engine needs about
 90,000 cells with NUM_ENGINES at its minimum of 2 (*Specification*, section
@@ -82,12 +91,12 @@ Trial synthesis).
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Coding rate, 6 slices at full link rate | at least 1,080 Mpixel/s | 1,674.2 Mpixel/s | `test=workload` of the bench check, `signoff run --only lock,design,bench,coverage,mutants`, commit 7b2de9f | met |
+| Coding rate, 6 slices at full link rate | at least 1,080 Mpixel/s | 1,674.2 Mpixel/s | `test=workload` of the bench check, `signoff run --only lock,design,bench,coverage,mutants`, commit 3009bcc | met |
 | Acceptance run: +-300 ppm, downspread, 8 symbols of skew, bit-exact | within 50,000 core cycles | met, no overflow | `test=acceptance`, same run | met |
-| Testbench on the RTL | every run passes | 12 of 12 runs, 28.4 s of simulation together (at most 12 runs and 40 s) | same run; `make test`, same commit | met |
+| Testbench on the RTL | every run passes | 12 of 12 runs, 22.3 s of simulation together (at most 12 runs and 40 s); link unit bench every case and sweep | same run; `make test`, same commit | met |
 | Testbench on the netlists (gatesim) | every run passes on the synthesized and the final netlist | 24 of 24 items: every run passes on both netlists from three random starts and from all ones | partial sign-off run, commit 13186d5 | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 19 of 20 | same run | met |
-| Coverage | 90% of lines and branches | 98.9% of lines, 98.3% of branches | same run | met |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30 (one more proved equivalent), 20 of 20 | bench, coverage and mutants run of commit 3009bcc | met |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.4% of branches | bench, coverage and mutants run of commit 3009bcc | met |
 | Setup at SS, 5% OCV, 850 MHz | WNS 0 at sign-off | every setup check passes in func and shift at SS, TT and FF; +4.56 ps at SS in func in OpenSTA on the final views | partial sign-off run, commit 13186d5; `make views`, commit 13186d5 | met |
 | Hold at SS, TT and FF | 0 | every hold check passes in func and shift at SS, TT and FF, the scan inputs in shift among them; +3.42 ps in func in OpenROAD after the eco route | partial sign-off run, commit 13186d5; `make eco_route`, commit 13186d5 | met |
 | Cells | planned size corrected to about 205,000 at synthesis | 206,655 in Yosys's count; the size check passes | `make synth`, commit 026344f; partial sign-off run, commit 13186d5 | met |
@@ -113,8 +122,8 @@ Trial synthesis).
 | Routing layers | M1 to M7 | nothing above M7 | `make check-floorplan`, commit b1883bb | met |
 | CI time | 20 minutes | 80 minutes (4,778 s); 42 minutes (2,521 s) on commit 39cc208 | CI run of commit ad306fc | missed |
 
-The figures of commit 13186d5 come from the final layout of the present
-RTL: the flow of commit 9bba016 through the route repair stage and of
+The figures of commit 13186d5 come from the final layout of the RTL before
+the deskew store mend: the flow of commit 9bba016 through the route repair stage and of
 commit 13186d5 from the eco stage to the GDS (*RTL mends and the new
 layout* in `runs/`, with its partial sign-off run). Rows that name an older
 commit were not measured again on it: the floorplan check's rows (pins and
