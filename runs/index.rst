@@ -423,3 +423,29 @@ SS and FF after the tree.
      - 237,398 cells after the eco stage, 237,404 after the scan input hold
        stage
      - *Clock tree repair in the eco stage*
+   * - rebuild of the clock-repaired layout
+     - commit 7b2de9f, flow of commit 56e281d
+     - route repair stage; not carried on, since the RTL changed
+     - +2.70 (placement); +14.40 (tree repair, estimates); -41.44 (global
+       routes); +8.33 (route, extracted)
+     - 
+     - +8.47 ps (tree repair, estimates); -34.63 ps (global routes);
+       -39.10 ps, TNS -0.819 ns (route, extracted)
+     - 0 (26.33%)
+     - 4,733 router violations after the first route stage, 0 after the
+       route repair stage
+     - 
+     - *Clock tree repair in the eco stage*
+   * - layout of the mended deskew store
+     - commit 3009bcc, same flow
+     - route repair stage and extraction; eco stage and later stages to run
+     - +6.15 (placement); +16.85 (tree repair, estimates); -27.79 (global
+       routes); +6.12 (route, extracted)
+     - 0 (route, extracted)
+     - +8.03 ps (tree repair, estimates); -41.50 ps (global routes);
+       -47.95 ps, TNS -2.017 ns (route, extracted)
+     - 0 (26.43%)
+     - 4,827 router violations after the first route stage, 0 after the
+       route repair stage
+     - 208,064 cells at synthesis
+     - *Deskew store mend and the new layout*
