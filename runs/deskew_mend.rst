@@ -112,3 +112,55 @@ in the global route stage. Figures are OpenROAD's, from the stages' logs
      - 6.8 min
      - setup +6.12 ps, hold -47.95 ps (TNS -2.017 ns), before the eco
        stage; 130 drivers without annotated parasitics reported
+   * - eco
+     - 15.1 min
+     - clock repair: 1 leaf part, 23 leaf drivers moved; core tree pins
+       424.5 to 553.7 ps at SS on the route stage's extraction, latest
+       kept 492.3 ps, 15 chain buffers removed and 17 added; 67 clock nets
+       routed again; then 764 slew misses with the 25% margin, 865 buffers
+       in 731 nets and 56 cells resized, 300 hold buffers, 9 threshold
+       swaps for setup; 1,168 cells added, 240,843 in all; setup +20.83 ps,
+       hold +5.01 ps on the extracted and estimated wires
+   * - first eco route (``eco_route_initial``, ``ROUTE_BUDGET=60``, the
+       three known DRT-1231 pins named ahead)
+     - stopped after 31 min
+     - attempt 1 stopped with DRT-1231 at a pin not met before,
+       ``g_engine[0].u_slice_engine.u_flatness_scan.ring[2][288]$_DFF_P_/SE``,
+       about 23 minutes into its first step (8,451 violations at 60% of
+       it). The stage was stopped before its retry: the retry could not end
+       within the session, and the eco stage is to change for the core
+       tree (below). No eco route database was written.
+
+The core tree is later than on the layout of commit 13186d5
+-----------------------------------------------------------
+
+On this route the eco stage reads the core tree's registers at 424.5 to
+553.7 ps at SS and keeps its latest register at 492.3 ps; on the route of
+the layout before the mend they read 396.1 to 478.7 ps (*Clock tree repair
+in the eco stage*). The tree would again be over the 463.2 ps listed for
+the insertion. The groups were
+read on ``route.odb`` and ``route.spef`` of this layout with the eco
+stage's own procedures, outside the flow:
+
+- The 32 latest groups without a balancing chain, 454.1 to 492.3 ps, are
+  all leaves at the west end of the block (sink centres at x = 3 to 60 um).
+  The latest group elsewhere is at 451.5 ps (x = 201 um), then 447.2 ps
+  (x = 678 um) and 445.7 ps (x = 496 to 532 um).
+- The path to them leaves the trunk at ``clkbuf_1_0_3_core_clk_regs``
+  (x = 192 um, 181.0 ps) and passes six more tree levels that all stand at
+  x = 157 to 199 um (``clkbuf_2_1_0`` to ``clkbuf_8_93__f``, 330.5 ps),
+  each about 25 ps. ``clkbuf_8_93__f`` drives one load, ``wire35792``,
+  87 um to the west (362.8 ps at its input), which drives 19 leaf buffers
+  spread over about 100 um further west (416 to 433 ps at their inputs).
+  ``wire35788`` under ``clkbuf_8_88__f`` is the same. The latest leaf,
+  ``clknet_leaf_735_core_clk_regs`` (9 sinks at x = 14 um), has a BUFx8
+  driver with 52 ps of delay and 53.9 ps of output slew at the far end of
+  that net, 16 ps later than the next leaf.
+- The latest leaves have no balancing chain to give up, so the balance
+  step cannot lower them; it can only raise the early leaves to them.
+
+The cause is the tree's shape at the west end: levels that do not move
+toward their sinks, then long, lightly buffered wires. A repair on the
+routed database would have to hang that subtree from an earlier point of
+the tree (about 95 ps earlier from ``clkbuf_3_2_1_core_clk_regs``), or
+rebuild it, and then balance the rest; it has not been written or tried.

@@ -72,9 +72,13 @@ final layout, and the block has known misses (Open items).
   overflowed kept the symbols before the dropped pair, and the link could
   align again across the gap with the lanes 46 symbols apart (*Deskew store
   mend and the new layout* in `runs/`). The layout of the present RTL is
-  being built from synthesis with the committed flow (commit 3009bcc); the
-  stages reached so far are in that record, and the eco stage, its routes
-  and every later stage are still to run. Until that layout is signed off,
+  being built from synthesis with the committed flow (commit 3009bcc). It
+  has reached the eco stage: route repair with 0 violations, setup
+  +6.12 ps and hold -47.95 ps on the extracted routes, then setup
+  +20.83 ps and hold +5.01 ps after the eco stage. Its first eco route
+  stage was stopped unfinished, and its core tree keeps 492.3 ps of
+  insertion at SS (Open items), so the eco stage is still to be changed
+  and run again with every later stage. Until that layout is signed off,
   every layout figure in this README is that of the final layout of commit
   13186d5, whose RTL lacks this mend and whose eco stage did not have the
   clock tree repairs.
@@ -158,15 +162,23 @@ judges it:
   tree read 409.1 to 465.0 ps
   at SS (skew 55.9 ps) and 67.4 ps of skew at FF, and 465.0 ps is still
   over the 463.2 ps listed before the RTL mends. The finished layout with
-  the repair was lost before its trees were measured.
+  the repair was lost before its trees were measured. On the route of the
+  present RTL the eco stage keeps the latest core register at 492.3 ps at
+  SS: the latest 32 groups are leaves at the block's west end without a
+  balancing chain, reached through six tree levels that stand 100 to
+  190 um east of them and then long, lightly buffered wires (*Deskew store
+  mend and the new layout*). The balance step cannot lower them, and no
+  repair of that subtree has been written.
 - **Eco route**: the eco route stages have stopped with DRT-1231 at scan
   pins of flops (SE on the earlier layouts, SI of
-  `g_engine[0].u_slice_engine.u_line_buffer.ring[0][157]` on the present
-  one, and with the clock repair also SI of
+  `g_engine[0].u_slice_engine.u_line_buffer.ring[0][157]` on the layout
+  of commit 13186d5, and with the clock repair also SI of
   `g_engine[1].u_slice_engine.u_line_buffer.ring[2][317]`) and once at a D
   pin (`u_reg_port.u_core.active_set_n[738]`, with the clock repair), and
-  the cause was not found. The retry of `scripts/eco_route.sh` routes the
-  named pin's net afresh and runs the stage again, at the cost of one
+  the cause was not found. On the route of the present RTL the first eco
+  route stopped at a new pin,
+  `g_engine[0].u_slice_engine.u_flatness_scan.ring[2][288]` (SE). The
+  retry of `scripts/eco_route.sh` routes the named pin's net afresh and runs the stage again, at the cost of one
   repeated first step for each stop (about 20 minutes on the present
   layout); `ECO_ROUTE_PINS` can name the known pins ahead. Routing the
   whole scan enable afresh ahead of time avoided the stops but left 912 SE
