@@ -438,14 +438,16 @@ SS and FF after the tree.
      - *Clock tree repair in the eco stage*
    * - layout of the mended deskew store
      - commit 3009bcc, same flow
-     - route repair stage and extraction; eco stage and later stages to run
+     - eco stage; the first eco route stage was stopped unfinished
      - +6.15 (placement); +16.85 (tree repair, estimates); -27.79 (global
-       routes); +6.12 (route, extracted)
-     - 0 (route, extracted)
+       routes); +6.12 (route, extracted); +20.83 (eco stage, extracted and
+       estimated)
+     - 0 (route, extracted); 0 (eco stage)
      - +8.03 ps (tree repair, estimates); -41.50 ps (global routes);
-       -47.95 ps, TNS -2.017 ns (route, extracted)
+       -47.95 ps, TNS -2.017 ns (route, extracted); +5.01 ps (eco stage,
+       extracted and estimated)
      - 0 (26.43%)
      - 4,827 router violations after the first route stage, 0 after the
        route repair stage
-     - 208,064 cells at synthesis
+     - 208,064 cells at synthesis, 240,843 after the eco stage
      - *Deskew store mend and the new layout*

@@ -178,8 +178,8 @@ judges it:
   the cause was not found. On the route of the present RTL the first eco
   route stopped at a new pin,
   `g_engine[0].u_slice_engine.u_flatness_scan.ring[2][288]` (SE). The
-  retry of `scripts/eco_route.sh` routes the named pin's net afresh and runs the stage again, at the cost of one
-  repeated first step for each stop (about 20 minutes on the present
+  retry of `scripts/eco_route.sh` routes the named pin's net afresh and
+  runs the stage again, at the cost of one repeated first step for each stop (about 20 minutes on the present
   layout); `ECO_ROUTE_PINS` can name the known pins ahead. Routing the
   whole scan enable afresh ahead of time avoided the stops but left 912 SE
   pins over the 320 ps slew limit, which the slew check counts although
