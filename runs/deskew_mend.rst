@@ -163,4 +163,14 @@ The cause is the tree's shape at the west end: levels that do not move
 toward their sinks, then long, lightly buffered wires. A repair on the
 routed database would have to hang that subtree from an earlier point of
 the tree (about 95 ps earlier from ``clkbuf_3_2_1_core_clk_regs``), or
-rebuild it, and then balance the rest; it has not been written or tried.
+rebuild it, and then balance the rest; no such stage has been written.
+
+One trial, outside the flow and on placement estimates of every wire
+(``set_wire_rc -clock -layer M5``) rather than the extracted routes,
+connected the inputs of ``wire35792`` and ``wire35788`` to the net of
+``clkbuf_3_2_1_core_clk_regs``. The latest chainless group west of
+x = 70 um went from 509.4 to 490.2 ps, because other west-end leaves hang
+from other branches, and the latest chainless group elsewhere went from
+469.8 to 474.5 ps, because the extra load slowed that buffer's other
+branches. Re-hanging two buffers is therefore not enough; the west end's
+subtree as a whole has to be built nearer its sinks.
